@@ -528,8 +528,11 @@ Neither is the target. Both figures are printed beside the target by the floorpl
   south edge, ways 0 and 1 below and ways 2 and 3 above, behind a 24 um channel on the west edge for the
   system-cache link and a 16 um one on the east edge. With four macros of 33.25 um across the 207.8 um core, each
   pair channel comes out at 17.4 um, above the 12 um minimum.
-- The two line-buffer macros form a facing pair with a 16 um channel, right-aligned with ``kabru_mac`` and 20 um
-  south of it, which leaves the dispatch logic its channel up to the partition's input pins. They sit 19.4 um
+- The rows are 8 um apart. The row select and the write bus of the metadata cache join all eight macros, so
+  2 x 256 bits run between the two pair channels of each row, and over a macro only M6 is free for them. With
+  abutting rows the lower row overflowed in global routing, so the channel between the rows takes that traffic.
+- The two line-buffer macros form a facing pair with a 16 um channel, right-aligned with ``kabru_mac`` and 17 um
+  south of it, which leaves the dispatch logic its channel up to the partition's input pins. They sit 14.4 um
   above the metadata rows, where at least 14 um is required.
 - The four tag macros form a stack on the metadata rows, 6 um east of the west channel, pins east.
 - The link registers line the west and east edges beside their pins, and the register file and the sequencer

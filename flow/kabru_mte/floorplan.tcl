@@ -65,6 +65,10 @@ put $partition $mac_x $mac_y R0
 # form the lower row flush with the south edge, ways 2 and 3 the row above.
 # Channels on the west and east edges hold the system-cache and the
 # memory-controller link registers.
+# The row select and the write bus join all eight macros, so 2 x 256 bits run
+# between the two pair channels of each row. Over a macro only M6 runs
+# horizontally, which the lower row overflowed when the rows abutted, so an
+# 8 um channel between the rows carries that traffic.
 set west_channel 24.0
 set east_edge_channel 16.0
 lassign [size_of [dict get $meta_data 0,0]] ram_w ram_h
@@ -73,20 +77,21 @@ if {$pair_channel < 12.0} {
   utl::error FLW 903 "floorplan: the metadata pair channel is [format %.2f $pair_channel] um, under 12 um"
 }
 set pair_w [expr {2 * $ram_w + $pair_channel}]
+set row_channel 8.0
 foreach way {0 1 2 3} {
   set x [expr {$core_lx + $west_channel + ($way % 2) * $pair_w}]
-  set y [expr {$core_ly + ($way / 2) * $ram_h}]
+  set y [expr {$core_ly + ($way / 2) * ($ram_h + $row_channel)}]
   put [dict get $meta_data $way,0] $x $y MY
   put [dict get $meta_data $way,1] [expr {$x + $ram_w + $pair_channel}] $y R0
 }
-set meta_top [expr {$core_ly + 2 * $ram_h}]
+set meta_top [expr {$core_ly + 2 * $ram_h + $row_channel}]
 
 # LINE BUFFER
 # A facing pair south of the partition and right-aligned with it, between the
-# memory-controller channel and the dispatcher, which takes the 20 um channel
+# memory-controller channel and the dispatcher, which takes the 17 um channel
 # up to the partition's input pins.
 set line_channel 16.0
-set dispatch_channel 20.0
+set dispatch_channel 17.0
 set line_x [expr {$mac_x + $mac_w - 2 * $ram_w - $line_channel}]
 set line_y [expr {$mac_y - $dispatch_channel - $ram_h}]
 put [dict get $line_data 0] $line_x $line_y MY
