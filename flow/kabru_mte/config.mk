@@ -62,6 +62,9 @@ export PDN_TCL            = $(KABRU_FLOW)/pdn.tcl
 export POST_PDN_TCL       = $(KABRU_FLOW)/post_pdn.tcl
 export KABRU_BUMPS        = $(KABRU_FLOW)/bumps.csv
 
+# Global routing's reserve on each layer, read by the placer too.
+export FASTROUTE_TCL = $(KABRU_FLOW)/fastroute.tcl
+
 # Rows stop 2 um short of every macro, which keeps cells off their pin edges.
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -28,7 +28,7 @@ $(TOP_STAMPS)/synth.hash: FORCE
 # The partition's views count by content, so they are made before the floorplan's stamp.
 $(TOP_STAMPS)/floorplan.hash: FORCE $(TOP_VIEWS_DONE)
 	$(call update_stamp,$@,cat flow/kabru_mte/floorplan.tcl flow/kabru_mte/pdn.tcl flow/kabru_mte/post_pdn.tcl \
-		flow/kabru_mte/bumps.csv flow/common/scan_swap.tcl $(KABRU_MAC_VIEWS)/kabru_mac.lef \
+		flow/kabru_mte/bumps.csv flow/kabru_mte/fastroute.tcl flow/common/scan_swap.tcl $(KABRU_MAC_VIEWS)/kabru_mac.lef \
 		$(KABRU_MAC_VIEWS)/kabru_mac_slow.lib $(KABRU_MAC_VIEWS)/kabru_mac_fast.lib; \
 		$(call config_section,$(TOP_CONFIG),FLOORPLAN))
 

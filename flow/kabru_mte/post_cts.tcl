@@ -19,6 +19,29 @@ proc tree_root {net} {
   }
 }
 
+# CLOCK PORT
+# The constraints drive every input through a BUFx2, and the tree's root buffers
+# sit near the middle of the die. That weak driver on the wire to them cost 140 ps
+# of insertion at the slow corner, so a BUFx12f beside the pin takes the wire.
+set port_net [[$block findBTerm clk] getNet]
+set port_pin [[lindex [$port_net getBTerms] 0] getBBox]
+set port_loads [$port_net getITerms]
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clock_port_buffer]
+set port_buffer_net [odb::dbNet_create $block clock_port_buffer]
+$port_buffer_net setSigType CLOCK
+foreach iterm $port_loads {
+  $iterm disconnect
+  $iterm connect $port_buffer_net
+}
+[$port_buffer findITerm A] connect $port_net
+[$port_buffer findITerm Y] connect $port_buffer_net
+set core [$block getCoreArea]
+$port_buffer setLocation [expr {max([$port_pin xMin], [$core xMin]) + [ord::microns_to_dbu 2.0]}] \
+  [expr {([$port_pin yMin] + [$port_pin yMax]) / 2}]
+$port_buffer setPlacementStatus PLACED
+global_connect
+puts "Clock port buffered: [llength $port_loads] loads moved to clock_port_buffer"
+
 # SRAM CLOCK PINS
 # Each SRAM joins the leaf net of the register nearest to its clock pin that
 # belongs to the same tree, so it is clocked with the logic around it.
