@@ -103,6 +103,7 @@ export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(KABRU_FLOW)/pre_grt.tcl
 
 # FINISH
 # The partition's own GDS is merged in place of its abstract. The SRAMs have none in the kit.

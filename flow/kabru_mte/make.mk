@@ -41,7 +41,7 @@ $(TOP_STAMPS)/cts.hash: FORCE
 		$(call config_section,$(TOP_CONFIG),CLOCK TREE))
 
 $(TOP_STAMPS)/route.hash: FORCE
-	$(call update_stamp,$@,$(call config_section,$(TOP_CONFIG),ROUTING))
+	$(call update_stamp,$@,cat flow/kabru_mte/pre_grt.tcl; $(call config_section,$(TOP_CONFIG),ROUTING))
 
 $(TOP_STAMPS)/eco.hash: FORCE
 	$(call update_stamp,$@,cat flow/common/eco.tcl flow/kabru_mte/eco_needed.tcl)
