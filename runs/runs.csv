@@ -29,3 +29,6 @@ ci-6,kabru_mte,3_3_place_gp,,,,,,,,ad12b59,.ci/run from a fresh clone with an em
 top-cts-5,kabru_mte,4_cts,0.29,,5.59,,,,,7798ef8,make route-top on the signed-off partition's views: register mean insertion 304.0 ps; lane clock gate on its port buffer gives 162.2 ps at the partition pin (tree 169.2 ps); 2679 hold buffers; scan_en now buffered
 top-route-1,kabru_mte,5_1_grt,0.29,,5.59,60,,,,7798ef8,placement and tree complete (2679 hold buffers); global route stopped with GRT-0116 at a total overflow of 60 after 30 iterations (4031 after two): horizontal congestion over the lower row of metadata macros
 ci-7,kabru_mte,3_3_place_gp,,,,,,,,ffa7438,.ci/run from a fresh clone with an empty HOME in 15.8 min at the landing's last flow and bench content; every step passed
+top-route-2,kabru_mte,5_1_grt,-0.14,,6.13,179,,,,31c4012,channel of 8 um between the metadata rows: placement +6.85; register mean insertion 364.1 ps (weak port driver); global route stopped at extra iteration 25 with an overflow of 179 (53 to 179 from iteration 10)
+top-cts-6,kabru_mte,4_cts,-0.18,,4.99,,,,,0747208,top-route-2's placement with the clock port buffered: register mean insertion 298.9 ps; partition pin 152.7 ps (target 129.7); 3737 hold buffers
+top-grt-3,kabru_mte,5_1_grt,,,,0,,,,0747208,top-cts-6 with 15% reserve on M4 to M7: overflow 0 after 13 extra iterations; the repair after it stopped with DPL-0036 on 23 buffers over kabru_mac

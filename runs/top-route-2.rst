@@ -75,4 +75,26 @@ only M5 to M7 run over the macros. The platform holds back a quarter of every la
 quarter on M2 and M3, where the cells' pins and rails are, and 15% on M4 to M7 (``flow/kabru_mte/fastroute.tcl``,
 which the placer reads too).
 
+The new reserve was tried at once on the buffered tree above, in the same work folder, by giving the global-route
+step the file as its hook. Global routing then cleared its overflow after 13 extra iterations::
+
+    M4              881853        240760           27.30%             0 /  0 /  0
+    M6              834175        221198           26.52%             0 /  0 /  0
+    Total          5383020       1522867           28.29%             0 /  0 /  0
+    [INFO GRT-0303] Global routing runtime = 00:08:31
+
+The repair that follows it stopped the step instead::
+
+    [INFO RSZ-0034] Found 107 slew violations.
+    [INFO RSZ-0038] Inserted 156 buffers in 107 nets.
+    [INFO DPL-0034] Detailed placement failed on the following 23 instances:
+    [ERROR DPL-0036] Detailed placement failed.
+
+A scan of the database for nets with pins on both sides of ``kabru_mac`` and above its south edge found exactly 32,
+each driven by a buffer on the east side (x about 175 um) and loading an AND2 and an OA211 on the system-cache side
+(x 13 to 53 um), at y 200 to 245 um. They carry memory-controller response data toward the system-cache response.
+The repair puts their buffers on the straight line between the pins, which lies over the partition, where there are
+no rows, and the legalizer looks no further than 100 rows (27 um). The global-route hook now lets it move a cell up
+to 100 um across and 60 um up or down, which takes those buffers to the partition's south edge, where the wires run.
+
 Not run: detailed routing and every later stage.
