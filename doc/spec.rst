@@ -618,12 +618,15 @@ Clock tree
   controller. Our own flat script measures them over both levels.
 - Both trees are built of one SLVT buffer, BUFx12f, from a clock wire estimate of M5 (19 ohm/um), since the
   tree is routed on M4 and above. The stock tree (BUFx24, LVT, the platform's 51 ohm/um estimate) gave a mean
-  register insertion of 386 ps at the top, and this one about 305 ps, both on placement parasitics.
+  register insertion of 386 ps at the top, and this one about 295 ps, both on placement parasitics.
+- The constraints drive every input through a BUFx2, ``clk`` too, and the tree's root buffers sit near the middle
+  of the die. A BUFx12f next to the ``clk`` pin therefore takes the port's net once the tree is built. Without it
+  the weak driver on the 125 um wire to the roots cost 140 ps, and the registers' mean insertion was 364 ps.
 - The partition's own tree has a mean insertion of about 168 ps in its slow view, against the 150 ps that the
   plan budgeted. The top therefore drives ``kabru_mac``'s clock pin early by that amount. The lane clock gate is
   taken off the tree before it is built. Afterwards it is tried on each tree net near it and on a buffer of its
   own at the clock port, and the one whose arrival at the partition's pin comes closest to the target is kept.
-  The port buffer wins, and the pin sees about 155 ps.
+  The port buffer wins, and the pin sees about 155 ps, about 30 ps later than the target.
 - The lane clock gate and the ``cfg_clk`` gate are placed by script next to their loads. The lane clock gate sits
   at the partition's clock pin.
 - SRAM clock pins join the register tree. They are taken off the net before the tree is built, and each is then
