@@ -245,3 +245,19 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - medium
      - the bench tests a key before it reads the array, in the memory model and in three other places
      - sign-off run mac-signoff-1 (gatesim) and the gate-level runs that followed
+   * - P8
+     - the eight metadata data macros stood in two abutting rows. The row select and the write bus join all
+       eight, so 2 x 256 bits cross between the two pair channels of each row, where only M6 runs horizontally
+       over a macro. Global routing stopped at an overflow of 60 over the lower row, and 53 to 179 once the rows
+       were 8 um apart, at the way 1 channel and under the line buffer
+     - high
+     - an 8 um channel between the rows, and global routing keeps 15% of M4 to M7 in reserve instead of the
+       platform's 25%, which still holds a quarter of M2 and M3 for the cells' pins
+     - runs top-route-1 to top-route-3
+   * - P9
+     - the constraints drive every input through a BUFx2, ``clk`` included, and the port's net ran 125 um to the
+       tree's root buffers in the middle of the die. That cost 140 ps of insertion, and the registers' mean came
+       to 364 ps, over the 350 ps cap
+     - high
+     - a BUFx12f beside the ``clk`` pin takes the port's net once the tree is built
+     - runs top-route-2, top-cts-6 and top-route-3, and ``make check-clock-tree``
