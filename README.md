@@ -9,22 +9,23 @@ six MAC lanes on the switched supply VDD_MAC.
 
 <img src="doc/images/kabru_mte_placed.png" width="300" alt="placed kabru_mte">
 
-The picture is the placed top of run top-route-1 (commit 7798ef8, written by `make picture-top`): `kabru_mac` at
-the north edge, the two line-buffer macros below it, the eight metadata data macros as facing pairs and the four
-tag macros to the south. `make picture-top-final` draws the routed top in
-its place once the top is routed.
+The picture is the placed top of run top-route-3 (commit 4128db3, written by `make picture-top`): `kabru_mac` at
+the north edge, the two line-buffer macros below it, the eight metadata data macros as facing pairs in two rows
+8 um apart and the four tag macros to the south. `make picture-top-final` draws the routed top in its place once
+the top is routed.
 
 ## Status
 
-`kabru_mac` is **signed off** (SIGNOFF PASS, run mac-signoff-3, commit 7798ef8). The top `kabru_mte` is **not
-signed off**: it is placed and has its clock tree (+0.3 ps setup, +5.6 ps hold), but its global route overflows
-in the lower row of metadata macros (run top-route-1), so its routing, GDS, sign-off run and flat checks are the
-next work. `make signoff` has not yet completed from a clean checkout (run signoff-clean-1). The RTL is
-frozen at commit 8abd23b, and the die outline is fixed with it at 210.006 um by 272.16 um.
+`kabru_mac` is **signed off** (SIGNOFF PASS, run mac-signoff-3, commit 7798ef8), and a clean checkout rebuilt and
+signed it off again with `make signoff` (run signoff-clean-2). The top `kabru_mte` is **not signed off**: it is
+placed, has its clock tree and routes globally without overflow (+6.55 ps after placement, -0.14 ps at global
+route, run top-route-3). Its detailed route, GDS, sign-off run and the flat checks on its final netlist come from
+the clean checkout's `make signoff` run. The RTL is frozen at commit 8abd23b, and the die outline is fixed with
+it at 210.006 um by 272.16 um.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +118.8 ps setup and +8.7 ps hold on extracted parasitics; the top +0.3 ps setup and +5.6 ps hold after its tree, on placement parasitics | mac-signoff-3, 7798ef8; top-route-1, 7798ef8 |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +118.8 ps setup and +8.7 ps hold on extracted parasitics; the top -0.14 ps setup (one endpoint) and +7.9 ps hold at global route | mac-signoff-3, 7798ef8; top-route-3, 4128db3 |
 | tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles | mac-signoff-3 bench, 7798ef8 |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | mac-signoff-3 bench, 7798ef8 |
 | tag-check verdict | at most 6 cycles after acceptance | the response is offered exactly at the 7th edge when nothing older is pending, which puts the verdict register at the 4th edge; checked in every run | mac-signoff-3 bench, 7798ef8 |
@@ -34,7 +35,7 @@ frozen at commit 8abd23b, and the die outline is fixed with it at 210.006 um by 
 | outline | about 1.3 times as tall as wide | die 210.006 x 272.16 um, `kabru_mac` 114.804 x 90.18 um, fixed at RTL freeze | top-place-7, 49f0aad |
 | SLVT share | at most 35% of cells | 17.4% of both levels (16.2% at the placed top, 19.2% in the routed `kabru_mac`) | own-checks-1, 2d13b40 |
 | port budgets | SC 445 ps, MC 555 ps, AXI4-Lite 1,000 ps outside | held by the SDC; `kabru_mac`'s sdc, constrained and exceptions checks pass | mac-signoff-3, 7798ef8 |
-| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | not yet measured over both levels. Top registers 304.0 ps mean after the tree on placement parasitics; `kabru_mac`'s pin reached at 162.2 ps, its own tree 169.2 ps mean in its slow view (open) | top-route-1, 7798ef8 |
+| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | not yet measured over both levels. Top registers 293.3 ps mean after the tree on placement parasitics; `kabru_mac`'s pin reached at 156.5 ps, its own tree 169.2 ps mean in its slow view, so its registers come about 33 ps after the top's mean (open) | top-route-3, 4128db3 |
 | static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` within its 0.8% share; the top not yet measured (open) | mac-signoff-3, 7798ef8 |
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped on the placed top, checked against the UPF; the final netlist waits for the routed top (open) | own-checks-1, 2d13b40 |
 | power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | passes on the placed top with the routed `kabru_mac` netlist; the final netlist waits (open) | own-checks-1, 1d934bf |
@@ -50,12 +51,12 @@ frozen; the bench with 11 runs, coverage and mutants on both levels; `kabru_mac`
 hand-off views (LEF and Liberty for each corner, each written in an openroad session of its own); the UPF of both
 levels; the project's own checks with their selftests; `make ci`.
 
-Open: the top's routing, which needs a floorplan change at the lower metadata row (top-route-1), its ECO, GDS
-and sign-off in all three modes; flat timing, insertion delay and skew over both
-levels; the top's IR drop; the clamp check, scan-shift, reset and power-cycle simulations on the final top
-netlist; the top's hand-off views; a complete `make signoff` from a clean checkout. `signoff/pending` lists each
-with its reason. The cell count is about twice the estimate, and the locked planned sizes (56,000 cells for
-`kabru_mac` and 44,000 for `kabru_mte`) are twice the requirements' estimates, which is listed there too.
+Open: the top's detailed routing, ECO, GDS and sign-off in all three modes; flat timing, insertion delay and skew
+over both levels; the top's IR drop; the clamp check, scan-shift, reset and power-cycle simulations on the final
+top netlist; the top's hand-off views; the top half of `make signoff` from a clean checkout. `signoff/pending`
+lists each with its reason. A top detailed route holds 30 GB, so only one runs at a time on this machine. The cell
+count is about twice the estimate, and the locked planned sizes (56,000 cells for `kabru_mac` and 44,000 for
+`kabru_mte`) are twice the requirements' estimates, which is listed there too.
 
 ## Use
 
