@@ -534,7 +534,8 @@ Neither is the target. Both figures are printed beside the target by the floorpl
 - The two line-buffer macros form a facing pair with a 16 um channel, right-aligned with ``kabru_mac`` and 17 um
   south of it, which leaves the dispatch logic its channel up to the partition's input pins. They sit 14.4 um
   above the metadata rows, where at least 14 um is required.
-- The four tag macros form a stack on the metadata rows, 6 um east of the west channel, pins east.
+- The four tag macros form a stack above the metadata rows, 6 um east of the west channel, pins east, each 1.08 um
+  clear of the macro below it, because the lowest pin of the kit macro ends on its bottom edge.
 - The link registers line the west and east edges beside their pins, and the register file and the sequencer
   sit near their pins on the south edge.
 - Macros are placed by a script that finds them by name, on the manufacturing grid. The script holds the exact

@@ -101,11 +101,15 @@ if {$line_y - $meta_top < 14.0} {
 }
 
 # TAG MACROS
-# A stack on the metadata array west of the lookup logic, pins east.
+# A stack above the metadata array west of the lookup logic, pins east. The
+# macro's lowest pin ends on its bottom edge, and against an abutting macro it
+# broke the M4 spacing rule in detailed routing, so each macro stands 1.08 um
+# clear of the one below.
 lassign [size_of [dict get $meta_tag 0]] tag_w tag_h
 set tag_x [expr {$core_lx + $west_channel + 6.0}]
+set tag_gap 1.08
 foreach way {0 1 2 3} {
-  put [dict get $meta_tag $way] $tag_x [expr {$meta_top + $way * $tag_h}] MY
+  put [dict get $meta_tag $way] $tag_x [expr {$meta_top + $tag_gap + $way * ($tag_h + $tag_gap)}] MY
 }
 
 # PINS BY SIDE

@@ -27,7 +27,7 @@ set port_net [[$block findBTerm clk] getNet]
 set port_pin [[lindex [$port_net getBTerms] 0] getBBox]
 set port_loads [$port_net getITerms]
 set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] clock_port_buffer]
-set port_buffer_net [odb::dbNet_create $block clock_port_buffer]
+set port_buffer_net [odb::dbNet_create $block clock_port_buffered]
 $port_buffer_net setSigType CLOCK
 foreach iterm $port_loads {
   $iterm disconnect
@@ -40,7 +40,7 @@ $port_buffer setLocation [expr {max([$port_pin xMin], [$core xMin]) + [ord::micr
   [expr {([$port_pin yMin] + [$port_pin yMax]) / 2}]
 $port_buffer setPlacementStatus PLACED
 global_connect
-puts "Clock port buffered: [llength $port_loads] loads moved to clock_port_buffer"
+puts "Clock port buffered: [llength $port_loads] loads moved to clock_port_buffered"
 
 # SRAM CLOCK PINS
 # Each SRAM joins the leaf net of the register nearest to its clock pin that
@@ -146,7 +146,9 @@ proc hang_early {sinks root_name target buffer_name {probe ""}} {
   set port_pin [[lindex [$root getBTerms] 0] getBBox]
   set core [$block getCoreArea]
   set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL] $buffer_name]
-  set buffer_net [odb::dbNet_create $block $buffer_name]
+  # A net named like an instance loses its internal nodes when a SPEF is read back (STA-1652), so the
+  # net takes a name of its own.
+  set buffer_net [odb::dbNet_create $block ${buffer_name}_out]
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $root
   [$buffer findITerm Y] connect $buffer_net
