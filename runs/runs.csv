@@ -34,3 +34,5 @@ top-cts-6,kabru_mte,4_cts,-0.18,,4.99,,,,,0747208,top-route-2's placement with t
 top-grt-3,kabru_mte,5_1_grt,,,,0,,,,0747208,top-cts-6 with 15% reserve on M4 to M7: overflow 0 after 13 extra iterations; the repair after it stopped with DPL-0036 on 23 buffers over kabru_mac
 top-route-3,kabru_mte,5_1_grt,-0.14,-0.27,7.87,0,,,,4128db3,15% reserve on M4 to M7 and the clock port buffer: mean register insertion 293.3 ps; global route clean after 11 extra iterations; detailed route stopped in its second pass to leave the machine's memory (30 GB a route) to signoff-clean-2
 ci-8,kabru_mte,3_3_place_gp,,,,,,,,69f1ada,.ci/run from a fresh clone with an empty HOME in 11.5 min with the 8 um row channel and the 15% global-route reserve: lock, design, bench, mutants and coverage on both levels, top through global placement, floorplan check and self-test, early runs; every step passed
+signoff-clean-2,kabru_mac,signoff,118.77,,8.68,,0,5759,37213,31c4012,make signoff in a fresh clone: build-mac and signoff-mac passed (SIGNOFF PASS) with figures equal to mac-signoff-3
+signoff-clean-2,kabru_mte,5_4_eco,-84.85,,-3.51,0,4,,,4128db3,same clone from synthesis: detailed route ended with 4 M4 spacing faults at the tag macro joints (1:28 h and 31 GB at 8 threads); extracted -84.85 ps setup and 60 slew faults; the ECO repaired to +0.9 ps before routing again

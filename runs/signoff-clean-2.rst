@@ -36,3 +36,44 @@ memory alone (about 30 GB). Its first passes::
     [INFO DRT-0199]   Number of violations = 8203.
     [INFO DRT-0199]   Number of violations = 205.
     [INFO DRT-0199]   Number of violations = 70.
+    ...
+    [INFO DRT-0199]   Number of violations = 4.
+    Viol/Layer          M4
+    Metal Spacing        4
+    Elapsed time: 1:28:16[h:]min:sec. CPU time: user 33250.16 sys 1647.80 (658%). Peak memory: 31488180KB.
+
+Four M4 spacing faults stayed to the router's last pass. Each lies where one tag macro's lowest pin,
+``rdata[0]``, ends on its bottom edge against the macro below it: the three joints of the tag stack, and the
+lowest tag macro on the metadata data macro ``u_meta_data_2_0``. The floorplan now stands each tag macro 1.08 um
+clear of the one below (commit 58ba90c), which this run does not have.
+
+The ECO check on the extracted wires then found::
+
+    ECO check: 60 slew and 0 capacitance violations
+    worst slack max -84.85
+    worst slack min -3.51
+
+The worst setup paths run from the metadata cache's state register through the select of the row mux to
+``bypass_row``, on long wires: a BUFx24 with 163 loads, and single buffers of 100 to 120 ps on their wires. Global
+route had them at -0.14 ps, so the extracted wires are about 85 ps slower there. The register file's key
+registers behind the ``rst_cfg_n`` synchronizer miss by up to 16.6 ps on ``cfg_clk``. Reading the SPEF back gave
+438 warnings of one kind::
+
+    [WARNING STA-1652] .../5_4_eco_check.spef line 271253, pin lane_clock_root:20 not found.
+
+The clock hook named its two new nets like the buffers that drive them, ``lane_clock_root`` and
+``clock_port_buffer``, and the SPEF reader takes a node of such a net for a pin of the instance. Those two clock nets
+lose their internal wire nodes, so their wire delay is missing from timing read from a SPEF, in the flow and in
+sign-off. The hook now gives them names of their own (commit 58ba90c). This run keeps the fault.
+
+The ECO stage repaired on the extracted wires::
+
+    [INFO RSZ-0034] Found 80 slew violations.
+    [INFO RSZ-0038] Inserted 110 buffers in 80 nets.
+        final |       0 |     379 |        0 |      8 |    72 |    +0.0% |    0.890 | ...
+    [INFO RSZ-0032] Inserted 174 hold buffers.
+    ECO: 889 cells added, resized or moved, 73671 wires removed
+
+Setup came back to +0.9 ps and hold to its 10 ps margin before the second detailed route. At the time of this
+record that route was running, and the top's GDS, its sign-off run and the project's own checks on its final
+netlist had not run.
