@@ -17,15 +17,18 @@ the top is routed.
 ## Status
 
 `kabru_mac` is **signed off** (SIGNOFF PASS, run mac-signoff-3, commit 7798ef8), and a clean checkout rebuilt and
-signed it off again with `make signoff` (run signoff-clean-2). The top `kabru_mte` is **not signed off**: it is
-placed, has its clock tree and routes globally without overflow (+6.55 ps after placement, -0.14 ps at global
-route, run top-route-3). Its detailed route, GDS, sign-off run and the flat checks on its final netlist come from
-the clean checkout's `make signoff` run. The RTL is frozen at commit 8abd23b, and the die outline is fixed with
-it at 210.006 um by 272.16 um.
+signed it off again with `make signoff`, with the same figures (run signoff-clean-2, commit 31c4012). The top
+`kabru_mte` is **not signed off**. In the same clean run it was placed, given its clock tree, routed globally
+without overflow and routed in detail, with four M4 spacing faults at the joints of the tag macro stack. On the
+extracted wires it missed setup by 84.9 ps, and its ECO stage repaired that to +0.9 ps before routing again. Its
+GDS, its sign-off run and the project's own checks on its final netlist have not run yet. Two faults found on the
+way are fixed in the scripts since (commit 58ba90c) and wait for the next top run: the tag macros now stand apart,
+and the clock hook's new nets have names of their own, which a SPEF needs. The RTL is frozen at commit 8abd23b,
+and the die outline is fixed with it at 210.006 um by 272.16 um.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +118.8 ps setup and +8.7 ps hold on extracted parasitics; the top -0.14 ps setup (one endpoint) and +7.9 ps hold at global route | mac-signoff-3, 7798ef8; top-route-3, 4128db3 |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +118.8 ps setup and +8.7 ps hold on extracted parasitics. The top -84.9 ps setup and -3.5 ps hold on its first extracted wires, +0.9 ps after the ECO stage's repair, before its second route (open) | mac-signoff-3, 7798ef8; signoff-clean-2, 4128db3 |
 | tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles | mac-signoff-3 bench, 7798ef8 |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | mac-signoff-3 bench, 7798ef8 |
 | tag-check verdict | at most 6 cycles after acceptance | the response is offered exactly at the 7th edge when nothing older is pending, which puts the verdict register at the 4th edge; checked in every run | mac-signoff-3 bench, 7798ef8 |
@@ -51,12 +54,12 @@ frozen; the bench with 11 runs, coverage and mutants on both levels; `kabru_mac`
 hand-off views (LEF and Liberty for each corner, each written in an openroad session of its own); the UPF of both
 levels; the project's own checks with their selftests; `make ci`.
 
-Open: the top's detailed routing, ECO, GDS and sign-off in all three modes; flat timing, insertion delay and skew
-over both levels; the top's IR drop; the clamp check, scan-shift, reset and power-cycle simulations on the final
-top netlist; the top's hand-off views; the top half of `make signoff` from a clean checkout. `signoff/pending`
-lists each with its reason. A top detailed route holds 30 GB, so only one runs at a time on this machine. The cell
-count is about twice the estimate, and the locked planned sizes (56,000 cells for `kabru_mac` and 44,000 for
-`kabru_mte`) are twice the requirements' estimates, which is listed there too.
+Open: the top's second route after its ECO, its GDS and sign-off in all three modes; flat timing, insertion delay
+and skew over both levels; the top's IR drop; the clamp check, scan-shift, reset and power-cycle simulations on the
+final top netlist; the top's hand-off views; the top half of `make signoff` from a clean checkout. `signoff/pending`
+lists each with its reason. A top detailed route takes 1.5 hours and 31 GB at 8 threads, so only one runs at a
+time on this machine. The cell count is about twice the estimate, and the locked planned sizes (56,000 cells for
+`kabru_mac` and 44,000 for `kabru_mte`) are twice the requirements' estimates, which is listed there too.
 
 ## Use
 
