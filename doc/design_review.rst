@@ -261,3 +261,10 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - high
      - a BUFx12f beside the ``clk`` pin takes the port's net once the tree is built
      - runs top-route-2, top-cts-6 and top-route-3, and ``make check-clock-tree``
+   * - P10
+     - the four tag macros stood in an abutting stack on the metadata rows. The kit macro's lowest pin ends on its
+       bottom edge, so at each joint it lies within the M4 spacing of the macro below, and detailed routing ended
+       with four spacing faults there
+     - medium
+     - each tag macro stands 1.08 um clear of the macro below it
+     - run signoff-clean-2 (the faults); the next top route
