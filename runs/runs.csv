@@ -37,3 +37,4 @@ ci-8,kabru_mte,3_3_place_gp,,,,,,,,69f1ada,.ci/run from a fresh clone with an em
 signoff-clean-2,kabru_mac,signoff,118.77,,8.68,,0,5759,37213,31c4012,make signoff in a fresh clone: build-mac and signoff-mac passed (SIGNOFF PASS) with figures equal to mac-signoff-3
 signoff-clean-2,kabru_mte,5_4_eco,-84.85,,-3.51,0,4,,,4128db3,same clone from synthesis: detailed route ended with 4 M4 spacing faults at the tag macro joints (1:28 h and 31 GB at 8 threads); extracted -84.85 ps setup and 60 slew faults; the ECO repaired to +0.9 ps before routing again
 ci-9,kabru_mte,3_3_place_gp,,,,,,,,eb13258,.ci/run from a fresh clone with an empty HOME in 13 min with the tag macros 1.08 um apart: every step passed
+top-route-4,kabru_mte,5_1_grt,0.23,0,9.43,0,,,,58ba90c,tag macros 1.08 um apart and clock nets renamed: mean register insertion 292.8 ps; partition pin 151.5 ps; global route clean after 10 extra iterations; detailed route not run (memory held by signoff-clean-2)
