@@ -77,7 +77,7 @@ $(MAC_STAMPS)/route.hash: FORCE
 	$(call update_stamp,$@,$(call config_section,$(MAC_CONFIG),ROUTING))
 
 $(MAC_STAMPS)/eco.hash: FORCE
-	$(call update_stamp,$@,cat flow/common/eco.tcl)
+	$(call update_stamp,$@,cat flow/common/eco_check.tcl flow/common/eco.tcl)
 
 $(MAC_STAMPS)/final.hash: FORCE
 	$(call update_stamp,$@,$(call config_section,$(MAC_CONFIG),FINISH))
@@ -109,11 +109,14 @@ $(MAC_STAMPS)/route.done: $(MAC_STAMPS)/route.hash $(MAC_STAMPS)/cts.done
 	touch $@
 
 # ECO
-# Slew, capacitance and timing are repaired again on the extracted routed wires, and only the
-# touched nets are routed again. The stage reads the routed and filled database and writes the
-# one that the finishing stage reads.
+# The routed wires are extracted, and where they break a limit, slew, capacitance and timing are
+# repaired on them and only the touched nets are routed again. Otherwise the routed and filled
+# database stands as it is.
 $(MAC_STAMPS)/eco.done: $(MAC_STAMPS)/eco.hash $(MAC_STAMPS)/route.done
-	$(MAC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco
+	$(MAC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
+	if [ "$$(cat $(MAC_RESULTS)/5_4_eco_needed)" = 1 ]; then \
+		$(MAC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
+	else cp $(MAC_RESULTS)/5_3_fillcell.odb $(MAC_RESULTS)/5_route.odb; fi
 	touch $@
 
 $(MAC_STAMPS)/final.done: $(MAC_STAMPS)/final.hash $(MAC_STAMPS)/eco.done

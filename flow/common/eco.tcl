@@ -8,17 +8,14 @@ source $::env(KABRU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
 # EXTRACTED PARASITICS
-# The flow repaired slew and timing on estimated wires. The routed wires are extracted here, and
-# the repairs below work from them. ASAP7 has one set of rules, so one SPEF serves both corners.
-# The SPEF covers only the nets that exist now. A net that a repair makes would have no wire at
-# all, and the resizer once put a delay cell alone on a 172 um net that way (top-final-1). The
-# placement's Steiner estimate is therefore made first: the SPEF replaces it on every net that
-# it holds, and new nets get the estimate.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+# The check ahead of this stage extracted the routed wires in a session of its own, and the
+# repairs work from them. ASAP7 has one set of rules, so one SPEF serves both corners. The SPEF
+# covers only the nets that exist now. A net that a repair makes would have no wire at all, and
+# the resizer once put a delay cell alone on a 172 um net that way (top-final-1). The placement's
+# Steiner estimate is therefore made first: the SPEF replaces it on every net that it holds, and
+# new nets get the estimate.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_4_eco_check.spef
 
 puts "ECO before repair"
 report_check_types -max_slew -max_capacitance -violators
@@ -33,6 +30,25 @@ foreach inst [$block getInsts] {
   dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
+# A removed buffer leaves its neighbours' pins on a net whose wires no longer reach them, so the
+# pins of every net are noted too.
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+set before_nets [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set before_nets [$net getName] [net_pins $net]
+  }
+}
+
 # REPAIR
 # Slew and capacitance get a margin of 15%, and setup and hold 10 ps. Hold inside the partition reads
 # a few picoseconds worse in flat timing than alone. Fill is taken out first, so that new buffers
@@ -42,42 +58,76 @@ remove_fillers
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 10 -verbose
+
+# LEGALIZE
+# Cells that the repairs left alone are locked, so that only new and resized cells move and the
+# wires of every other net stay valid.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] ne "PLACED"} continue
+  set name [$inst getName]
+  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # UNROUTE
-# The router does not keep the wires of a loaded database while it routes the changed nets: it
-# routes every net again over its own old wires. Every signal wire is therefore removed, and the
-# whole design is routed again, globally and in detail.
+# Only the nets of new, resized or moved cells lose their wires. A re-route of the whole netlist
+# gave new wires everywhere and undid the repairs (-104.85 ps against +10.44 ps planned). The
+# router keeps a net that still has its wires in its first three passes and routes the rest.
+set touched_nets [dict create]
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
   set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {![dict exists $before_cells $name] || [dict get $before_cells $name] ne $now} { incr touched }
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+  incr touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched_nets [$net getName] $net
+    }
+  }
 }
-set destroyed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $before_nets $name] || [dict get $before_nets $name] ne [net_pins $net]} {
+    dict set touched_nets $name $net
+  }
+}
+set destroyed 0
+foreach net [dict values $touched_nets] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
     incr destroyed
   }
 }
-puts "ECO: $touched cells added, resized or moved, $destroyed wires removed"
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL"} { incr unrouted }
+}
+puts "ECO: $touched cells added, resized or moved, [dict size $touched_nets] nets touched, $destroyed wires removed, $unrouted nets to route"
 
 # GLOBAL ROUTE
-# A global route of the whole repaired netlist, with the level's layer adjustments where it has
-# its own. An incremental one, ended with the wires already removed, had not ended after 50
-# minutes at the top (signoff-clean-2). global_route routes only nets without wires, so every
-# net is routed here.
+# global_route routes only the nets without wires, with the level's layer adjustments where it
+# has its own.
 source_env_var_if_exists FASTROUTE_TCL
 set grt_args {-congestion_iterations 30 -verbose}
 if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} { set grt_args $::env(GLOBAL_ROUTE_ARGS) }
 global_route {*}$grt_args
 
 # DETAILED ROUTE
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
+  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
 detailed_route {*}$route_args
 if {[repair_antennas]} {
   detailed_route {*}$route_args
@@ -97,6 +147,7 @@ check_placement -verbose
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 
 # AFTER
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
 read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef

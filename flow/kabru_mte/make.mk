@@ -44,7 +44,7 @@ $(TOP_STAMPS)/route.hash: FORCE
 	$(call update_stamp,$@,cat flow/kabru_mte/pre_grt.tcl; $(call config_section,$(TOP_CONFIG),ROUTING))
 
 $(TOP_STAMPS)/eco.hash: FORCE
-	$(call update_stamp,$@,cat flow/common/eco.tcl flow/kabru_mte/eco_needed.tcl)
+	$(call update_stamp,$@,cat flow/common/eco_check.tcl flow/common/eco.tcl)
 
 $(TOP_STAMPS)/final.hash: FORCE $(MAC_STAMPS)/final.done
 	$(call update_stamp,$@,cat flow/kabru_mte/layer_rc.tcl $(MAC_RESULTS)/6_final.gds; \
@@ -81,10 +81,9 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 	$(TOP_ORFS) do-route
 	touch $@
 
-# The top's ECO routes the whole design again, so it runs only where the extracted wires break a
-# limit. Otherwise the routed database stands as it is.
+# As at the partition, the ECO runs only where the extracted wires break a limit.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/kabru_mte/eco_needed.tcl RUN_LOG_NAME_STEM=5_4_eco_check
+	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
 	if [ "$$(cat $(TOP_RESULTS)/5_4_eco_needed)" = 1 ]; then \
 		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
 	else cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb; fi

@@ -6,7 +6,10 @@ set ::clock_tree_built 1
 source $::env(KABRU_FLOW_SDC)
 set_propagated_clock [all_clocks]
 
-# The routed wires are extracted as in the ECO, and the ECO runs only where they break a limit.
+# EXTRACTION
+# The routed wires are extracted here, in a session of their own, because extraction drops the
+# router's patches from the database that it reads and the ECO keeps most wires. The ECO reads
+# this SPEF and runs only where it breaks a limit.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_check.spef
