@@ -200,7 +200,13 @@ proc hang_early {sinks root_name target buffer_name {probe ""}} {
   return [list [$best getName] $best_arrival]
 }
 
+# LANE CLOCK GATE SIZE
+# The RTL's ICGx2 took 63 ps to drive the partition's clock pin, and even from a buffer at the
+# clock port the pin was reached at 151 ps against a target of 124 ps (top-final-1). An SLVT ICGx4
+# reaches it at 115 ps from the same buffer, so the gate is swapped here and then hung as before.
 lassign $::kabru_lane_gate gate root_name
+$gate swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_SL]
+puts "Lane clock gate [$gate getName] is now ICGx4_ASAP7_75t_SL"
 set root_name [[tree_root [$block findNet $root_name]] getName]
 set gate_clock [$gate findITerm CLK]
 lassign [hang_early [list $gate_clock] $root_name $target lane_clock_root u_mac/clk] net arrival
