@@ -5,9 +5,10 @@ import sys
 
 PITCH = 40.0          # bump pitch in both directions
 PAD = 16.0            # pad width
-STRAP_STEP = 6.0      # M9 straps under a bump: VDD west of its centre, VSS on it, VDD_MAC east
 FEED_ALONG = (-6.0, 0.0, 6.0)
-OFFSETS = {"VDD": -STRAP_STEP, "VSS": 0.0, "VDD_MAC": STRAP_STEP}
+# M9 straps: VSS on a bump's centre, VDD 5 um west of it every 10 um, VDD_MAC 6 um east every 20 um
+OFFSETS = {"VDD": -5.0, "VSS": 0.0, "VDD_MAC": 6.0}
+MESH_PITCH = {"VDD": 10.0, "VSS": 10.0, "VDD_MAC": 20.0}
 
 
 def main():
@@ -55,12 +56,25 @@ def main():
         inside = x1 < px < x2 and y1 < py < y2
         return {"VDD": not inside, "VDD_MAC": inside, "VSS": True}[net]
 
+    # Every strap of the bump's net that runs under its pad takes feed points.
+    def straps_under(net, x):
+        first = x + OFFSETS[net]
+        while first - MESH_PITCH[net] > x - PAD / 2:
+            first -= MESH_PITCH[net]
+        straps = []
+        while first < x + PAD / 2:
+            straps.append(first)
+            first += MESH_PITCH[net]
+        return straps
+
     for net in ("VDD", "VDD_MAC", "VSS"):
         print(f"sources.{net} = [")
         for _, x, y, bump_net in bumps:
-            points = [f'["M9", {x + OFFSETS[net]:.3f}, {y + along:.3f}]' for along in FEED_ALONG
-                      if on_grid(net, x + OFFSETS[net], y + along)]
-            if bump_net == net and points:
+            if bump_net != net:
+                continue
+            points = [f'["M9", {strap:.3f}, {y + along:.3f}]' for strap in straps_under(net, x)
+                      for along in FEED_ALONG if on_grid(net, strap, y + along)]
+            if points:
                 print("  " + ", ".join(points) + ",")
         print("]")
     counts = {net: sum(1 for b in bumps if b[3] == net) for net in ("VDD", "VDD_MAC", "VSS")}

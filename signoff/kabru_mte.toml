@@ -88,31 +88,31 @@ from = ["pwr_mac_ack"]
 reason = "the PMIC acknowledge, asynchronous to clk, taken through the two-stage synchronizer u_power_seq.u_ack_sync"
 
 # POWER
-# Feed points lie on the M9 straps under each bump of the bump map: VDD 6 um
-# west of the bump centre, VSS on it and VDD_MAC 6 um east, up to three along
-# each strap where it runs on its own net's grid. scripts/bump_map.py writes the
-# map and prints these lists.
+# Feed points lie on the M9 straps under each bump of the bump map: VDD on the
+# two straps 5 um west and 5 um east of the bump centre, VSS on it and VDD_MAC
+# 6 um east, up to three along each strap where it runs on its own net's grid.
+# scripts/bump_map.py writes the map and prints these lists.
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-  ["M9", 19.003, 10.080], ["M9", 19.003, 16.080], ["M9", 19.003, 22.080],
-  ["M9", 99.003, 10.080], ["M9", 99.003, 16.080], ["M9", 99.003, 22.080],
-  ["M9", 179.003, 10.080], ["M9", 179.003, 16.080], ["M9", 179.003, 22.080],
-  ["M9", 59.003, 50.080], ["M9", 59.003, 56.080], ["M9", 59.003, 62.080],
-  ["M9", 139.003, 50.080], ["M9", 139.003, 56.080], ["M9", 139.003, 62.080],
-  ["M9", 19.003, 90.080], ["M9", 19.003, 96.080], ["M9", 19.003, 102.080],
-  ["M9", 99.003, 90.080], ["M9", 99.003, 96.080], ["M9", 99.003, 102.080],
-  ["M9", 179.003, 90.080], ["M9", 179.003, 96.080], ["M9", 179.003, 102.080],
-  ["M9", 59.003, 130.080], ["M9", 59.003, 136.080], ["M9", 59.003, 142.080],
-  ["M9", 139.003, 130.080], ["M9", 139.003, 136.080], ["M9", 139.003, 142.080],
-  ["M9", 19.003, 170.080], ["M9", 19.003, 176.080], ["M9", 19.003, 182.080],
-  ["M9", 99.003, 170.080], ["M9", 99.003, 176.080],
-  ["M9", 179.003, 170.080], ["M9", 179.003, 176.080], ["M9", 179.003, 182.080],
-  ["M9", 19.003, 250.080], ["M9", 19.003, 256.080], ["M9", 19.003, 262.080],
-  ["M9", 179.003, 250.080], ["M9", 179.003, 256.080], ["M9", 179.003, 262.080],
+  ["M9", 20.003, 10.080], ["M9", 20.003, 16.080], ["M9", 20.003, 22.080], ["M9", 30.003, 10.080], ["M9", 30.003, 16.080], ["M9", 30.003, 22.080],
+  ["M9", 100.003, 10.080], ["M9", 100.003, 16.080], ["M9", 100.003, 22.080], ["M9", 110.003, 10.080], ["M9", 110.003, 16.080], ["M9", 110.003, 22.080],
+  ["M9", 180.003, 10.080], ["M9", 180.003, 16.080], ["M9", 180.003, 22.080], ["M9", 190.003, 10.080], ["M9", 190.003, 16.080], ["M9", 190.003, 22.080],
+  ["M9", 60.003, 50.080], ["M9", 60.003, 56.080], ["M9", 60.003, 62.080], ["M9", 70.003, 50.080], ["M9", 70.003, 56.080], ["M9", 70.003, 62.080],
+  ["M9", 140.003, 50.080], ["M9", 140.003, 56.080], ["M9", 140.003, 62.080], ["M9", 150.003, 50.080], ["M9", 150.003, 56.080], ["M9", 150.003, 62.080],
+  ["M9", 20.003, 90.080], ["M9", 20.003, 96.080], ["M9", 20.003, 102.080], ["M9", 30.003, 90.080], ["M9", 30.003, 96.080], ["M9", 30.003, 102.080],
+  ["M9", 100.003, 90.080], ["M9", 100.003, 96.080], ["M9", 100.003, 102.080], ["M9", 110.003, 90.080], ["M9", 110.003, 96.080], ["M9", 110.003, 102.080],
+  ["M9", 180.003, 90.080], ["M9", 180.003, 96.080], ["M9", 180.003, 102.080], ["M9", 190.003, 90.080], ["M9", 190.003, 96.080], ["M9", 190.003, 102.080],
+  ["M9", 60.003, 130.080], ["M9", 60.003, 136.080], ["M9", 60.003, 142.080], ["M9", 70.003, 130.080], ["M9", 70.003, 136.080], ["M9", 70.003, 142.080],
+  ["M9", 140.003, 130.080], ["M9", 140.003, 136.080], ["M9", 140.003, 142.080], ["M9", 150.003, 130.080], ["M9", 150.003, 136.080], ["M9", 150.003, 142.080],
+  ["M9", 20.003, 170.080], ["M9", 20.003, 176.080], ["M9", 20.003, 182.080], ["M9", 30.003, 170.080], ["M9", 30.003, 176.080], ["M9", 30.003, 182.080],
+  ["M9", 100.003, 170.080], ["M9", 100.003, 176.080], ["M9", 110.003, 170.080], ["M9", 110.003, 176.080],
+  ["M9", 180.003, 170.080], ["M9", 180.003, 176.080], ["M9", 180.003, 182.080], ["M9", 190.003, 170.080], ["M9", 190.003, 176.080], ["M9", 190.003, 182.080],
+  ["M9", 20.003, 250.080], ["M9", 20.003, 256.080], ["M9", 20.003, 262.080], ["M9", 30.003, 250.080], ["M9", 30.003, 256.080], ["M9", 30.003, 262.080],
+  ["M9", 180.003, 250.080], ["M9", 180.003, 256.080], ["M9", 180.003, 262.080], ["M9", 190.003, 250.080], ["M9", 190.003, 256.080], ["M9", 190.003, 262.080],
 ]
 sources.VDD_MAC = [
   ["M9", 71.003, 210.080], ["M9", 71.003, 216.080], ["M9", 71.003, 222.080],

@@ -34,7 +34,7 @@ foreach layer {M1 M2 M3 M4 M5 M6 M7} {
 
 # BUMP ARRAY
 # The M8 and M9 mesh is laid out from the bump map: under every bump column
-# (and every row) one strap of each net falls inside the 16 um pad, so each
+# (and every row) a strap of each net falls inside the 16 um pad, so each
 # bump lands on a strap of its own net.
 set bumps [open $::env(KABRU_BUMPS) r]
 gets $bumps
@@ -50,16 +50,20 @@ set columns [lsort -real -unique $columns]
 set rows [lsort -real -unique $rows]
 set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 
-set mesh_width 1.6
-set mesh_pitch [expr {$bump_pitch / 2.0}]
-set mesh_step 6.0                                     ;# centre to centre, VDD, VSS, VDD_MAC
-set mesh_spacing [expr {$mesh_step - $mesh_width}]
+# With straps of 1.6 um every 20 um, VDD dropped 3.24% at the top (top-final-1), twice its share,
+# across the whole west half and not only at the tag macros. The core mesh therefore repeats every
+# 10 um, VDD 5 um from VSS, with the widest strap that M8 allows. Over the partition VDD_MAC and
+# VSS keep the 20 um pitch, with VDD_MAC 6 um east of VSS.
+set mesh_width 2.0
+set core_pitch [expr {$bump_pitch / 4.0}]
+set core_step 5.0
+set partition_pitch [expr {$bump_pitch / 2.0}]
+set partition_step 6.0
 
 # Offsets count from the grid's lower-left corner to the first strap's centre.
-proc mesh_offset {bump origin shift} {
-  global mesh_pitch mesh_width
+proc mesh_offset {bump origin shift pitch} {
   set edge [expr {$bump + $shift - $origin}]
-  return [expr {fmod(fmod($edge, $mesh_pitch) + $mesh_pitch, $mesh_pitch)}]
+  return [expr {fmod(fmod($edge, $pitch) + $pitch, $pitch)}]
 }
 
 # CORE GRID
@@ -68,11 +72,11 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [mesh_offset [lindex $rows 0] $core_ly -$mesh_step] -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [mesh_offset [lindex $columns 0] $core_lx -$mesh_step] -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$core_step - $mesh_width}] -pitch $core_pitch \
+  -offset [mesh_offset [lindex $rows 0] $core_ly -$core_step $core_pitch] -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$core_step - $mesh_width}] -pitch $core_pitch \
+  -offset [mesh_offset [lindex $columns 0] $core_lx -$core_step $core_pitch] -nets {VDD VSS}
 
 # Vias above M6 need a wider cut pitch than pdngen's default arrays, which
 # break the kit's via spacing rules.
@@ -85,11 +89,22 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAMS
 # Their VDD and VSS pins are M4 rows, crossed here by M5 straps.
-define_pdn_grid -name sram -macro -cells {fakeram7_64x256 fakeram7_64x28} -voltage_domains CORE \
+define_pdn_grid -name sram -macro -cells {fakeram7_64x256} -voltage_domains CORE \
   -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
 add_pdn_stripe -grid sram -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.0 -nets {VDD VSS}
 add_pdn_connect -grid sram -layers {M4 M5}
 add_pdn_connect -grid sram -layers {M5 M6}
+
+# The four tag macros draw as much as a data macro on a sixth of its area, stacked in one column,
+# and their M4 pins dropped 10 mV below the cells around them. They get M5 straps at half the
+# pitch and M6 straps of their own down to each pin row.
+define_pdn_grid -name tag -macro -cells {fakeram7_64x28} -voltage_domains CORE \
+  -halo {1.0 1.0 1.0 1.0} -grid_over_boundary
+add_pdn_stripe -grid tag -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.46 -nets {VDD VSS}
+add_pdn_stripe -grid tag -layer M6 -width 0.288 -spacing 0.096 -pitch 1.152 -offset 0.3 -nets {VDD VSS}
+add_pdn_connect -grid tag -layers {M4 M5}
+add_pdn_connect -grid tag -layers {M5 M6}
+add_pdn_connect -grid tag -layers {M6 M7} -cut_pitch 0.078
 
 # KABRU_MAC
 # Its grid ends in M7 pins. Over the partition M8 and M9 carry VDD_MAC and VSS
@@ -99,9 +114,11 @@ add_pdn_connect -grid sram -layers {M5 M6}
 set mac_lx [expr {[[$partition getBBox] xMin] / double($dbu)}]
 set mac_ly [expr {[[$partition getBBox] yMin] / double($dbu)}]
 define_pdn_grid -name partition -macro -instances u_mac -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid partition -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [mesh_offset [lindex $rows 0] $mac_ly 0] -nets {VSS VDD_MAC} -extend_to_boundary
-add_pdn_stripe -grid partition -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch \
-  -offset [mesh_offset [lindex $columns 0] $mac_lx 0] -nets {VSS VDD_MAC} -extend_to_boundary
+add_pdn_stripe -grid partition -layer M8 -width $mesh_width -spacing [expr {$partition_step - $mesh_width}] \
+  -pitch $partition_pitch -offset [mesh_offset [lindex $rows 0] $mac_ly 0 $partition_pitch] -nets {VSS VDD_MAC} \
+  -extend_to_boundary
+add_pdn_stripe -grid partition -layer M9 -width $mesh_width -spacing [expr {$partition_step - $mesh_width}] \
+  -pitch $partition_pitch -offset [mesh_offset [lindex $columns 0] $mac_lx 0 $partition_pitch] -nets {VSS VDD_MAC} \
+  -extend_to_boundary
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114

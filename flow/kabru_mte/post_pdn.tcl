@@ -48,6 +48,17 @@ if {$joined == 0} {
 }
 puts "VSS bridges between the core grid and the partition grid: $joined"
 
+# pdngen also ends the partition's M9 VSS straps at their last M8 crossing, 14 um short of the
+# core's north edge, where bump BG2 puts a feed point. They are carried on to the partition's edge.
+set vss_ends 0
+foreach strap $straps {
+  lassign $strap layer x1 y1 x2 y2 over
+  if {!$over || $layer ne "M9" || $y2 >= [$partition yMax]} continue
+  odb::dbSBox_create $bridges [[ord::get_db_tech] findLayer M9] $x1 $y2 $x2 [$partition yMax] STRIPE
+  incr vss_ends
+}
+puts "VSS straps carried to the partition's north edge: $vss_ends"
+
 # VDD_MAC STRAPS
 # pdngen ends the partition's M9 straps at their outermost M8 crossing. They
 # are carried on to the partition's edges, so every VDD_MAC bump lands on them.
