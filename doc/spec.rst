@@ -577,6 +577,12 @@ Power grid and IR drop
 - Rails on M1 and M2 and straps on M5, M6 and M7 in both levels, with the top's M8 and M9 mesh from the bumps.
   Signals use M2 to M7 at the top. The partition routes signals up to M6 and brings its grid out as M7 pins, which
   the top's M8 VDD_MAC straps join over the partition only.
+- Outside the partition M8 and M9 carry VDD and VSS straps of 2.0 um every 10 um, VDD 5 um west of VSS, so two
+  VDD straps or one VSS strap run under each pad. Over the partition they carry VSS and VDD_MAC every 20 um,
+  VDD_MAC 6 um east of VSS. M7 straps repeat every 5.4 um, and the tag macros get M5 and M6 straps of their own
+  at about 1.1 um. With half of that metal (1.6 um straps every 20 um, M7 every 10.8 um, and the tag macros on
+  the data macros' 2.16 um M5 grid) VDD dropped 3.24% at the top, 11 mV over the west half and 10 mV more at
+  the stacked tag macros.
 - The bump array has a 40 um pitch and 16 um pads and is centred on the die. The 210.006 um width holds 5
   columns (160 um between the outer bumps, 25.0 um to each edge) and the 272.16 um height 7 rows (240 um, 16.1 um
   to each edge), 35 bumps in all. Supply and ground alternate as on a chessboard.
@@ -627,7 +633,9 @@ Clock tree
   plan budgeted. The top therefore drives ``kabru_mac``'s clock pin early by that amount. The lane clock gate is
   taken off the tree before it is built. Afterwards it is tried on each tree net near it and on a buffer of its
   own at the clock port, and the one whose arrival at the partition's pin comes closest to the target is kept.
-  The port buffer wins, and the pin sees about 155 ps, about 30 ps later than the target.
+  With the RTL's ICGx2 the port buffer won, and the pin saw about 151 ps, 27 ps later than the target, because
+  the gate alone took 63 ps to drive the pin. The hook therefore makes the lane clock gate an SLVT ICGx4, which
+  reaches the pin at about 115 ps from the port buffer on placement parasitics.
 - The lane clock gate and the ``cfg_clk`` gate are placed by script next to their loads. The lane clock gate sits
   at the partition's clock pin.
 - SRAM clock pins join the register tree. They are taken off the net before the tree is built, and each is then

@@ -23,11 +23,17 @@ report_worst_slack -max
 report_worst_slack -min
 
 # RECORD
-# Every cell's master and place are noted, to count what the repairs changed.
+# Every cell's footprint and place are noted, to find what the repairs changed. The kit's threshold
+# voltage flavours of a cell differ only in their implant layers, so a swap between them keeps the
+# pins and the wires that reach them.
+proc footprint {inst} {
+  regsub {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] {} cell
+  return [list $cell {*}[$inst getLocation] [$inst getOrient]]
+}
 set block [ord::get_db_block]
 set before_cells [dict create]
 foreach inst [$block getInsts] {
-  dict set before_cells [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  dict set before_cells [$inst getName] [footprint $inst]
 }
 
 # A removed buffer leaves its neighbours' pins on a net whose wires no longer reach them, so the
@@ -66,8 +72,7 @@ set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED"} continue
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} {
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [footprint $inst]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
@@ -86,8 +91,7 @@ set touched_nets [dict create]
 set touched 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  set now [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
-  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq $now} continue
+  if {[dict exists $before_cells $name] && [dict get $before_cells $name] eq [footprint $inst]} continue
   incr touched
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
@@ -117,18 +121,63 @@ foreach net [$block getNets] {
 }
 puts "ECO: $touched cells added, resized or moved, [dict size $touched_nets] nets touched, $destroyed wires removed, $unrouted nets to route"
 
-# GLOBAL ROUTE
+# The router's error names the pin in the log only.
+proc blocked_pin {} {
+  set file [open $::env(LOG_DIR)/5_4_eco.log r]
+  set log [read $file]
+  close $file
+  set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
+  return [lindex $pins end]
+}
+
+# Removes the wires of every net on a cell.
+proc unroute_cell {inst} {
+  set count 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net isSpecial] || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr count
+  }
+  return $count
+}
+
+# ROUTE
 # global_route routes only the nets without wires, with the level's layer adjustments where it
-# has its own.
+# has its own. The detailed route can stop with DRT-1231 on a pin of a cell that the repairs left
+# alone, about ten minutes into its first pass at the top (top-final-1). The nets of that cell then
+# lose their wires too and both routes run again. After three such stops, or where the log names no
+# pin, every wire is removed and the whole design is routed again.
 source_env_var_if_exists FASTROUTE_TCL
 set grt_args {-congestion_iterations 30 -verbose}
 if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} { set grt_args $::env(GLOBAL_ROUTE_ARGS) }
-global_route {*}$grt_args
-
-# DETAILED ROUTE
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
   -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
-detailed_route {*}$route_args
+for {set attempt 1} {1} {incr attempt} {
+  global_route {*}$grt_args
+  if {![catch {detailed_route {*}$route_args} message]} break
+  if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
+    error $message
+  }
+  set pin [blocked_pin]
+  if {$attempt == 3 || $pin eq ""} {
+    set attempt 3
+    set destroyed 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+      }
+    }
+    puts "ECO: route attempt $attempt stopped at $pin, all $destroyed wires removed"
+    continue
+  }
+  set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+  if {$inst eq "NULL"} {
+    error $message
+  }
+  puts "ECO: route attempt $attempt stopped at $pin, [unroute_cell $inst] nets of [$inst getName] unrouted"
+}
 if {[repair_antennas]} {
   detailed_route {*}$route_args
 }
