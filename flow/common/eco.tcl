@@ -151,8 +151,7 @@ proc unroute_cell {inst} {
 source_env_var_if_exists FASTROUTE_TCL
 set grt_args {-congestion_iterations 30 -verbose}
 if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} { set grt_args $::env(GLOBAL_ROUTE_ARGS) }
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1 \
-  -bottom_routing_layer $::env(MIN_ROUTING_LAYER) -top_routing_layer $::env(MAX_ROUTING_LAYER)]
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
 for {set attempt 1} {1} {incr attempt} {
   global_route {*}$grt_args
   if {![catch {detailed_route {*}$route_args} message]} break
