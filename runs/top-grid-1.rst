@@ -1,0 +1,98 @@
+top-grid-1: the top's power grid rebuilt on the first routed layout
+===================================================================
+
+Sign-off in top-final-1 read a VDD drop of 3.24% at the top, against the 1.6% that the specification gives the
+top, and could not judge VSS because one feed point lay past the end of its strap::
+
+    Worstcase IR drop: 2.27e-02 V
+    Percentage drop  : 3.24 %
+
+We rebuilt the grid of that layout with variants of ``flow/kabru_mte/pdn.tcl`` and ``post_pdn.tcl`` and ran
+``analyze_power_grid`` on each, with the instance powers, layer resistances and feed points of sign-off's own run
+(top-final-1, commit 1df8199). The signal wires were removed first, since the solver reads supply nets only. Each
+run took about two minutes on two threads. These are probes on an old layout and not sign-off figures: the
+layout that the new grid gets in the flow is judged by sign-off itself.
+
+Diagnosis
+---------
+
+The drop map of sign-off's run, in 20 um squares, showed two parts. The west half, between the VDD bumps at
+(25, 96) and (65, 136), dropped 7 to 11 mV, and the four tag macros, stacked in one column at x = 31 um, dropped
+20 to 22.7 mV. The tag macros draw 2.55 mW each, as much as a data macro, on a sixth of its area, and their current
+came up through 0.12 um M5 straps to 0.288 um M6 straps every 4.32 um. The strongest single current was 5.2 mA in
+an M8 strap near the feed point at (59, 130).
+
+pdngen ends the partition's M9 VSS straps at their last M8 crossing, at y = 256.88 um, and the bump map put a
+VSS feed point at y = 262.08 um under bump BG2.
+
+Variants
+--------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 64 13
+
+   * - probe
+     - grid
+     - VDD drop
+   * - base
+     - top-final-1: M8 and M9 1.6 um every 20 um, M7 every 10.8 um, M5 every 2.16 um over all SRAMs
+     - 3.24%
+   * - v1
+     - base, with M5 at 1.08 um and M6 at 1.536 um over the tag macros
+     - 4.57%
+   * - v4
+     - base, M5 at 1.08 um over all SRAMs
+     - 3.07%
+   * - v5
+     - base, M8 and M9 at 2.0 um (the widest that M8 allows)
+     - 2.93%
+   * - v6
+     - base, M7 every 5.4 um
+     - 2.56%
+   * - v7
+     - v4, v5 and v6 together
+     - 2.19%
+   * - v12
+     - v7, M8 and M9 every 10 um with VDD 5 um from VSS
+     - 1.48%
+   * - v13
+     - v12, M7 back to 10.8 um
+     - 1.92%
+   * - v14
+     - v12, M6 every 2.16 um everywhere
+     - 1.10%
+   * - v15
+     - v12, the tag macros on a grid of their own: M5 at 1.08 um, M6 at 1.152 um, joined to M7
+     - 1.19%
+   * - v16
+     - v12, M5 at 0.54 um over all SRAMs
+     - 1.39%
+   * - v17
+     - v12, M6 every 2.16 um, M7 back to 10.8 um
+     - 1.38%
+   * - v18
+     - v15, the data macros back on M5 at 2.16 um
+     - 1.20%
+
+v1 is worse than the base, and we did not find out why. The same kind of tag-macro grid helps once the mesh
+above it is dense (v15 against v12). v14 is the lowest, but M6 carried 27% of the signal demand at global
+route (top-route-4), against 10% on M7, so the extra metal goes to M7, M8 and M9 and to the tag macros only.
+
+Fix
+---
+
+v18 went into the flow (commit 012843c). The partition keeps its 20 um pitch for VSS and VDD_MAC, at the new
+2.0 um width, so that the VSS straps of both grids still share their tracks. ``post_pdn.tcl`` carries the
+partition's M9 VSS straps to its north edge, and the bump map script gives feed points on both VDD straps under
+each VDD bump. With the flow's own scripts and the regenerated feed points the probe read::
+
+    VDD      Worstcase IR drop: 8.14e-03 V   Percentage drop  : 1.16 %
+    VSS      Worstcase IR drop: 1.01e-02 V   Percentage drop  : 1.44 %
+    VDD_MAC  Worstcase IR drop: 9.28e-03 V   Percentage drop  : 1.33 %
+
+VSS was fed the same instance powers as VDD, so the partition's own current reaches it only through its
+instance power in that list. The run that lays out the new grid gives the figures that count.
+
+Not checked here: routing and timing with the denser M7 (it takes 10% more of that layer), and DRC of the tag
+macros' M6 straps and their M6 to M7 vias. Both come with the next routed top.
