@@ -99,5 +99,5 @@ gate-level checks), KLayout (pictures), Python 3 and, for `make model` only, rum
 | `scripts/` | the project's own checks: floorplan, clamps, pin order, flat timing and clock tree, utilization, SLVT share, and the gate-level scan-shift, reset and power-cycle simulations |
 | `upf/` | the power intent of both levels |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
-| `doc/` | the specification, the interface and the design review |
+| `doc/` | the specification, the interface, the integration notes and the design review |
 | `runs/` | the runs table and a record of each deciding run |
