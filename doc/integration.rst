@@ -42,8 +42,9 @@ Supplies
 - VDD feeds everything but the lanes, the 14 SRAMs included. VDD_MAC feeds the lanes only and is switched by the
   PMIC. VSS is common. Both supplies run at the same voltage, so the block has no level shifters.
 - The bumps over the partition carry VDD_MAC and VSS, and the rest VDD and VSS, as on a chessboard. Each bump must
-  land on the M9 straps of its net under its 16 um pad: two VDD straps 5 um either side of a VDD bump's centre,
-  one VSS strap on a VSS bump's centre, and one VDD_MAC strap 6 um east of a VDD_MAC bump's centre.
+  land on the M9 straps of its net under its 16 um pad: the VDD straps 2.5 um and 7.5 um either side of a VDD
+  bump's centre, the VSS straps on a VSS bump's centre and 5 um either side (over the partition on its centre
+  alone), and the VDD_MAC strap 6 um east of a VDD_MAC bump's centre.
 - The static drop limit of 3% at 1.25 times the peak-workload power is shared between the levels: 2.4% at the
   peak workload, 1.6% at the top and 0.8% in the partition. It counts from feed points on the M9 straps under
   the bumps, which the top's sign-off configuration lists, so drop in the bumps and the package is outside it.

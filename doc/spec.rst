@@ -577,12 +577,12 @@ Power grid and IR drop
 - Rails on M1 and M2 and straps on M5, M6 and M7 in both levels, with the top's M8 and M9 mesh from the bumps.
   Signals use M2 to M7 at the top. The partition routes signals up to M6 and brings its grid out as M7 pins, which
   the top's M8 VDD_MAC straps join over the partition only.
-- Outside the partition M8 and M9 carry VDD and VSS straps of 2.0 um every 10 um, VDD 5 um west of VSS, so two
-  VDD straps or one VSS strap run under each pad. Over the partition they carry VSS and VDD_MAC every 20 um,
-  VDD_MAC 6 um east of VSS. M7 straps repeat every 5.4 um, and the tag macros get M5 and M6 straps of their own
-  at about 1.1 um. With half of that metal (1.6 um straps every 20 um, M7 every 10.8 um, and the tag macros on
-  the data macros' 2.16 um M5 grid) VDD dropped 3.24% at the top, 11 mV over the west half and 10 mV more at
-  the stacked tag macros.
+- Outside the partition M8 and M9 carry only VDD and VSS straps, 2.0 um wide every 5 um, so four VDD straps run
+  under a VDD bump's pad and three VSS straps under a VSS bump's. Over the partition they carry VSS and VDD_MAC
+  every 20 um, VDD_MAC 6 um east of VSS. The tag macros get M5 and M6 straps of their own at about 1.1 um. With
+  1.6 um straps every 20 um, and the tag macros on the data macros' 2.16 um M5 grid, VDD dropped 3.24% at the
+  top, 11 mV over the west half and 10 mV more at the stacked tag macros. M7 straps every 5.4 um instead of
+  10.8 um also helped, but M7 carries the top's long wires, so the metal went to M8 and M9.
 - The bump array has a 40 um pitch and 16 um pads and is centred on the die. The 210.006 um width holds 5
   columns (160 um between the outer bumps, 25.0 um to each edge) and the 272.16 um height 7 rows (240 um, 16.1 um
   to each edge), 35 bumps in all. Supply and ground alternate as on a chessboard.

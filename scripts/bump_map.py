@@ -6,9 +6,11 @@ import sys
 PITCH = 40.0          # bump pitch in both directions
 PAD = 16.0            # pad width
 FEED_ALONG = (-6.0, 0.0, 6.0)
-# M9 straps: VSS on a bump's centre, VDD 5 um west of it every 10 um, VDD_MAC 6 um east every 20 um
-OFFSETS = {"VDD": -5.0, "VSS": 0.0, "VDD_MAC": 6.0}
-MESH_PITCH = {"VDD": 10.0, "VSS": 10.0, "VDD_MAC": 20.0}
+# M9 straps: VSS on a bump's centre and every 5 um, VDD 2.5 um west of it and every 5 um. Over the
+# partition VSS repeats every 20 um, and VDD_MAC lies 6 um east of it.
+OFFSETS = {"VDD": -2.5, "VSS": 0.0, "VDD_MAC": 6.0}
+MESH_PITCH = {"VDD": 5.0, "VSS": 5.0, "VDD_MAC": 20.0}
+PARTITION_PITCH = 20.0
 
 
 def main():
@@ -51,9 +53,13 @@ def main():
         writer.writerow(["bump", "x_um", "y_um", "net"])
         writer.writerows(bumps)
 
-    # Feed points sit on the bump's own strap, on the grid of its net only.
+    # Feed points sit on the bump's own strap, on the grid of its net only. Over the partition only
+    # every fourth VSS track carries a strap.
     def on_grid(net, px, py):
         inside = x1 < px < x2 and y1 < py < y2
+        if net == "VSS" and inside:
+            offset = (px - first_x) % PARTITION_PITCH
+            return min(offset, PARTITION_PITCH - offset) < 0.01
         return {"VDD": not inside, "VDD_MAC": inside, "VSS": True}[net]
 
     # Every strap of the bump's net that runs under its pad takes feed points.

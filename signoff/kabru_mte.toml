@@ -89,30 +89,31 @@ reason = "the PMIC acknowledge, asynchronous to clk, taken through the two-stage
 
 # POWER
 # Feed points lie on the M9 straps under each bump of the bump map: VDD on the
-# two straps 5 um west and 5 um east of the bump centre, VSS on it and VDD_MAC
-# 6 um east, up to three along each strap where it runs on its own net's grid.
-# scripts/bump_map.py writes the map and prints these lists.
+# straps 2.5 um and 7.5 um either side of the bump centre, VSS on it and 5 um
+# either side outside the partition, VDD_MAC 6 um east of it, up to three along
+# each strap where it runs on its own net's grid. scripts/bump_map.py writes the
+# map and prints these lists.
 [power]
 mode = "func"
 workload = "test=workload"
 from_ns = "workload_start_ns"
 to_ns = "workload_end_ns"
 sources.VDD = [
-  ["M9", 20.003, 10.080], ["M9", 20.003, 16.080], ["M9", 20.003, 22.080], ["M9", 30.003, 10.080], ["M9", 30.003, 16.080], ["M9", 30.003, 22.080],
-  ["M9", 100.003, 10.080], ["M9", 100.003, 16.080], ["M9", 100.003, 22.080], ["M9", 110.003, 10.080], ["M9", 110.003, 16.080], ["M9", 110.003, 22.080],
-  ["M9", 180.003, 10.080], ["M9", 180.003, 16.080], ["M9", 180.003, 22.080], ["M9", 190.003, 10.080], ["M9", 190.003, 16.080], ["M9", 190.003, 22.080],
-  ["M9", 60.003, 50.080], ["M9", 60.003, 56.080], ["M9", 60.003, 62.080], ["M9", 70.003, 50.080], ["M9", 70.003, 56.080], ["M9", 70.003, 62.080],
-  ["M9", 140.003, 50.080], ["M9", 140.003, 56.080], ["M9", 140.003, 62.080], ["M9", 150.003, 50.080], ["M9", 150.003, 56.080], ["M9", 150.003, 62.080],
-  ["M9", 20.003, 90.080], ["M9", 20.003, 96.080], ["M9", 20.003, 102.080], ["M9", 30.003, 90.080], ["M9", 30.003, 96.080], ["M9", 30.003, 102.080],
-  ["M9", 100.003, 90.080], ["M9", 100.003, 96.080], ["M9", 100.003, 102.080], ["M9", 110.003, 90.080], ["M9", 110.003, 96.080], ["M9", 110.003, 102.080],
-  ["M9", 180.003, 90.080], ["M9", 180.003, 96.080], ["M9", 180.003, 102.080], ["M9", 190.003, 90.080], ["M9", 190.003, 96.080], ["M9", 190.003, 102.080],
-  ["M9", 60.003, 130.080], ["M9", 60.003, 136.080], ["M9", 60.003, 142.080], ["M9", 70.003, 130.080], ["M9", 70.003, 136.080], ["M9", 70.003, 142.080],
-  ["M9", 140.003, 130.080], ["M9", 140.003, 136.080], ["M9", 140.003, 142.080], ["M9", 150.003, 130.080], ["M9", 150.003, 136.080], ["M9", 150.003, 142.080],
-  ["M9", 20.003, 170.080], ["M9", 20.003, 176.080], ["M9", 20.003, 182.080], ["M9", 30.003, 170.080], ["M9", 30.003, 176.080], ["M9", 30.003, 182.080],
-  ["M9", 100.003, 170.080], ["M9", 100.003, 176.080], ["M9", 110.003, 170.080], ["M9", 110.003, 176.080],
-  ["M9", 180.003, 170.080], ["M9", 180.003, 176.080], ["M9", 180.003, 182.080], ["M9", 190.003, 170.080], ["M9", 190.003, 176.080], ["M9", 190.003, 182.080],
-  ["M9", 20.003, 250.080], ["M9", 20.003, 256.080], ["M9", 20.003, 262.080], ["M9", 30.003, 250.080], ["M9", 30.003, 256.080], ["M9", 30.003, 262.080],
-  ["M9", 180.003, 250.080], ["M9", 180.003, 256.080], ["M9", 180.003, 262.080], ["M9", 190.003, 250.080], ["M9", 190.003, 256.080], ["M9", 190.003, 262.080],
+  ["M9", 17.503, 10.080], ["M9", 17.503, 16.080], ["M9", 17.503, 22.080], ["M9", 22.503, 10.080], ["M9", 22.503, 16.080], ["M9", 22.503, 22.080], ["M9", 27.503, 10.080], ["M9", 27.503, 16.080], ["M9", 27.503, 22.080], ["M9", 32.503, 10.080], ["M9", 32.503, 16.080], ["M9", 32.503, 22.080],
+  ["M9", 97.503, 10.080], ["M9", 97.503, 16.080], ["M9", 97.503, 22.080], ["M9", 102.503, 10.080], ["M9", 102.503, 16.080], ["M9", 102.503, 22.080], ["M9", 107.503, 10.080], ["M9", 107.503, 16.080], ["M9", 107.503, 22.080], ["M9", 112.503, 10.080], ["M9", 112.503, 16.080], ["M9", 112.503, 22.080],
+  ["M9", 177.503, 10.080], ["M9", 177.503, 16.080], ["M9", 177.503, 22.080], ["M9", 182.503, 10.080], ["M9", 182.503, 16.080], ["M9", 182.503, 22.080], ["M9", 187.503, 10.080], ["M9", 187.503, 16.080], ["M9", 187.503, 22.080], ["M9", 192.503, 10.080], ["M9", 192.503, 16.080], ["M9", 192.503, 22.080],
+  ["M9", 57.503, 50.080], ["M9", 57.503, 56.080], ["M9", 57.503, 62.080], ["M9", 62.503, 50.080], ["M9", 62.503, 56.080], ["M9", 62.503, 62.080], ["M9", 67.503, 50.080], ["M9", 67.503, 56.080], ["M9", 67.503, 62.080], ["M9", 72.503, 50.080], ["M9", 72.503, 56.080], ["M9", 72.503, 62.080],
+  ["M9", 137.503, 50.080], ["M9", 137.503, 56.080], ["M9", 137.503, 62.080], ["M9", 142.503, 50.080], ["M9", 142.503, 56.080], ["M9", 142.503, 62.080], ["M9", 147.503, 50.080], ["M9", 147.503, 56.080], ["M9", 147.503, 62.080], ["M9", 152.503, 50.080], ["M9", 152.503, 56.080], ["M9", 152.503, 62.080],
+  ["M9", 17.503, 90.080], ["M9", 17.503, 96.080], ["M9", 17.503, 102.080], ["M9", 22.503, 90.080], ["M9", 22.503, 96.080], ["M9", 22.503, 102.080], ["M9", 27.503, 90.080], ["M9", 27.503, 96.080], ["M9", 27.503, 102.080], ["M9", 32.503, 90.080], ["M9", 32.503, 96.080], ["M9", 32.503, 102.080],
+  ["M9", 97.503, 90.080], ["M9", 97.503, 96.080], ["M9", 97.503, 102.080], ["M9", 102.503, 90.080], ["M9", 102.503, 96.080], ["M9", 102.503, 102.080], ["M9", 107.503, 90.080], ["M9", 107.503, 96.080], ["M9", 107.503, 102.080], ["M9", 112.503, 90.080], ["M9", 112.503, 96.080], ["M9", 112.503, 102.080],
+  ["M9", 177.503, 90.080], ["M9", 177.503, 96.080], ["M9", 177.503, 102.080], ["M9", 182.503, 90.080], ["M9", 182.503, 96.080], ["M9", 182.503, 102.080], ["M9", 187.503, 90.080], ["M9", 187.503, 96.080], ["M9", 187.503, 102.080], ["M9", 192.503, 90.080], ["M9", 192.503, 96.080], ["M9", 192.503, 102.080],
+  ["M9", 57.503, 130.080], ["M9", 57.503, 136.080], ["M9", 57.503, 142.080], ["M9", 62.503, 130.080], ["M9", 62.503, 136.080], ["M9", 62.503, 142.080], ["M9", 67.503, 130.080], ["M9", 67.503, 136.080], ["M9", 67.503, 142.080], ["M9", 72.503, 130.080], ["M9", 72.503, 136.080], ["M9", 72.503, 142.080],
+  ["M9", 137.503, 130.080], ["M9", 137.503, 136.080], ["M9", 137.503, 142.080], ["M9", 142.503, 130.080], ["M9", 142.503, 136.080], ["M9", 142.503, 142.080], ["M9", 147.503, 130.080], ["M9", 147.503, 136.080], ["M9", 147.503, 142.080], ["M9", 152.503, 130.080], ["M9", 152.503, 136.080], ["M9", 152.503, 142.080],
+  ["M9", 17.503, 170.080], ["M9", 17.503, 176.080], ["M9", 17.503, 182.080], ["M9", 22.503, 170.080], ["M9", 22.503, 176.080], ["M9", 22.503, 182.080], ["M9", 27.503, 170.080], ["M9", 27.503, 176.080], ["M9", 27.503, 182.080], ["M9", 32.503, 170.080], ["M9", 32.503, 176.080], ["M9", 32.503, 182.080],
+  ["M9", 97.503, 170.080], ["M9", 97.503, 176.080], ["M9", 102.503, 170.080], ["M9", 102.503, 176.080], ["M9", 107.503, 170.080], ["M9", 107.503, 176.080], ["M9", 112.503, 170.080], ["M9", 112.503, 176.080],
+  ["M9", 177.503, 170.080], ["M9", 177.503, 176.080], ["M9", 177.503, 182.080], ["M9", 182.503, 170.080], ["M9", 182.503, 176.080], ["M9", 182.503, 182.080], ["M9", 187.503, 170.080], ["M9", 187.503, 176.080], ["M9", 187.503, 182.080], ["M9", 192.503, 170.080], ["M9", 192.503, 176.080], ["M9", 192.503, 182.080],
+  ["M9", 17.503, 250.080], ["M9", 17.503, 256.080], ["M9", 17.503, 262.080], ["M9", 22.503, 250.080], ["M9", 22.503, 256.080], ["M9", 22.503, 262.080], ["M9", 27.503, 250.080], ["M9", 27.503, 256.080], ["M9", 27.503, 262.080], ["M9", 32.503, 250.080], ["M9", 32.503, 256.080], ["M9", 32.503, 262.080],
+  ["M9", 177.503, 250.080], ["M9", 177.503, 256.080], ["M9", 177.503, 262.080], ["M9", 182.503, 250.080], ["M9", 182.503, 256.080], ["M9", 182.503, 262.080], ["M9", 187.503, 250.080], ["M9", 187.503, 256.080], ["M9", 187.503, 262.080], ["M9", 192.503, 250.080], ["M9", 192.503, 256.080], ["M9", 192.503, 262.080],
 ]
 sources.VDD_MAC = [
   ["M9", 71.003, 210.080], ["M9", 71.003, 216.080], ["M9", 71.003, 222.080],
@@ -120,21 +121,21 @@ sources.VDD_MAC = [
   ["M9", 111.003, 250.080], ["M9", 111.003, 256.080], ["M9", 111.003, 262.080],
 ]
 sources.VSS = [
-  ["M9", 65.003, 10.080], ["M9", 65.003, 16.080], ["M9", 65.003, 22.080],
-  ["M9", 145.003, 10.080], ["M9", 145.003, 16.080], ["M9", 145.003, 22.080],
-  ["M9", 25.003, 50.080], ["M9", 25.003, 56.080], ["M9", 25.003, 62.080],
-  ["M9", 105.003, 50.080], ["M9", 105.003, 56.080], ["M9", 105.003, 62.080],
-  ["M9", 185.003, 50.080], ["M9", 185.003, 56.080], ["M9", 185.003, 62.080],
-  ["M9", 65.003, 90.080], ["M9", 65.003, 96.080], ["M9", 65.003, 102.080],
-  ["M9", 145.003, 90.080], ["M9", 145.003, 96.080], ["M9", 145.003, 102.080],
-  ["M9", 25.003, 130.080], ["M9", 25.003, 136.080], ["M9", 25.003, 142.080],
-  ["M9", 105.003, 130.080], ["M9", 105.003, 136.080], ["M9", 105.003, 142.080],
-  ["M9", 185.003, 130.080], ["M9", 185.003, 136.080], ["M9", 185.003, 142.080],
-  ["M9", 65.003, 170.080], ["M9", 65.003, 176.080], ["M9", 65.003, 182.080],
-  ["M9", 145.003, 170.080], ["M9", 145.003, 176.080], ["M9", 145.003, 182.080],
-  ["M9", 25.003, 210.080], ["M9", 25.003, 216.080], ["M9", 25.003, 222.080],
+  ["M9", 60.003, 10.080], ["M9", 60.003, 16.080], ["M9", 60.003, 22.080], ["M9", 65.003, 10.080], ["M9", 65.003, 16.080], ["M9", 65.003, 22.080], ["M9", 70.003, 10.080], ["M9", 70.003, 16.080], ["M9", 70.003, 22.080],
+  ["M9", 140.003, 10.080], ["M9", 140.003, 16.080], ["M9", 140.003, 22.080], ["M9", 145.003, 10.080], ["M9", 145.003, 16.080], ["M9", 145.003, 22.080], ["M9", 150.003, 10.080], ["M9", 150.003, 16.080], ["M9", 150.003, 22.080],
+  ["M9", 20.003, 50.080], ["M9", 20.003, 56.080], ["M9", 20.003, 62.080], ["M9", 25.003, 50.080], ["M9", 25.003, 56.080], ["M9", 25.003, 62.080], ["M9", 30.003, 50.080], ["M9", 30.003, 56.080], ["M9", 30.003, 62.080],
+  ["M9", 100.003, 50.080], ["M9", 100.003, 56.080], ["M9", 100.003, 62.080], ["M9", 105.003, 50.080], ["M9", 105.003, 56.080], ["M9", 105.003, 62.080], ["M9", 110.003, 50.080], ["M9", 110.003, 56.080], ["M9", 110.003, 62.080],
+  ["M9", 180.003, 50.080], ["M9", 180.003, 56.080], ["M9", 180.003, 62.080], ["M9", 185.003, 50.080], ["M9", 185.003, 56.080], ["M9", 185.003, 62.080], ["M9", 190.003, 50.080], ["M9", 190.003, 56.080], ["M9", 190.003, 62.080],
+  ["M9", 60.003, 90.080], ["M9", 60.003, 96.080], ["M9", 60.003, 102.080], ["M9", 65.003, 90.080], ["M9", 65.003, 96.080], ["M9", 65.003, 102.080], ["M9", 70.003, 90.080], ["M9", 70.003, 96.080], ["M9", 70.003, 102.080],
+  ["M9", 140.003, 90.080], ["M9", 140.003, 96.080], ["M9", 140.003, 102.080], ["M9", 145.003, 90.080], ["M9", 145.003, 96.080], ["M9", 145.003, 102.080], ["M9", 150.003, 90.080], ["M9", 150.003, 96.080], ["M9", 150.003, 102.080],
+  ["M9", 20.003, 130.080], ["M9", 20.003, 136.080], ["M9", 20.003, 142.080], ["M9", 25.003, 130.080], ["M9", 25.003, 136.080], ["M9", 25.003, 142.080], ["M9", 30.003, 130.080], ["M9", 30.003, 136.080], ["M9", 30.003, 142.080],
+  ["M9", 100.003, 130.080], ["M9", 100.003, 136.080], ["M9", 100.003, 142.080], ["M9", 105.003, 130.080], ["M9", 105.003, 136.080], ["M9", 105.003, 142.080], ["M9", 110.003, 130.080], ["M9", 110.003, 136.080], ["M9", 110.003, 142.080],
+  ["M9", 180.003, 130.080], ["M9", 180.003, 136.080], ["M9", 180.003, 142.080], ["M9", 185.003, 130.080], ["M9", 185.003, 136.080], ["M9", 185.003, 142.080], ["M9", 190.003, 130.080], ["M9", 190.003, 136.080], ["M9", 190.003, 142.080],
+  ["M9", 60.003, 170.080], ["M9", 60.003, 176.080], ["M9", 65.003, 170.080], ["M9", 65.003, 176.080], ["M9", 65.003, 182.080], ["M9", 70.003, 170.080], ["M9", 70.003, 176.080],
+  ["M9", 140.003, 170.080], ["M9", 140.003, 176.080], ["M9", 145.003, 170.080], ["M9", 145.003, 176.080], ["M9", 145.003, 182.080], ["M9", 150.003, 170.080], ["M9", 150.003, 176.080],
+  ["M9", 20.003, 210.080], ["M9", 20.003, 216.080], ["M9", 20.003, 222.080], ["M9", 25.003, 210.080], ["M9", 25.003, 216.080], ["M9", 25.003, 222.080], ["M9", 30.003, 210.080], ["M9", 30.003, 216.080], ["M9", 30.003, 222.080],
   ["M9", 105.003, 210.080], ["M9", 105.003, 216.080], ["M9", 105.003, 222.080],
-  ["M9", 185.003, 210.080], ["M9", 185.003, 216.080], ["M9", 185.003, 222.080],
+  ["M9", 180.003, 210.080], ["M9", 180.003, 216.080], ["M9", 180.003, 222.080], ["M9", 185.003, 210.080], ["M9", 185.003, 216.080], ["M9", 185.003, 222.080], ["M9", 190.003, 210.080], ["M9", 190.003, 216.080], ["M9", 190.003, 222.080],
   ["M9", 65.003, 250.080], ["M9", 65.003, 256.080], ["M9", 65.003, 262.080],
   ["M9", 145.003, 250.080], ["M9", 145.003, 256.080], ["M9", 145.003, 262.080],
 ]

@@ -51,12 +51,12 @@ set rows [lsort -real -unique $rows]
 set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 
 # With straps of 1.6 um every 20 um, VDD dropped 3.24% at the top (top-final-1), twice its share,
-# across the whole west half and not only at the tag macros. The core mesh therefore repeats every
-# 10 um, VDD 5 um from VSS, with the widest strap that M8 allows. Over the partition VDD_MAC and
-# VSS keep the 20 um pitch, with VDD_MAC 6 um east of VSS.
+# across the whole west half and not only at the tag macros. M8 and M9 carry no signal, so the
+# core mesh repeats every 5 um, VDD 2.5 um from VSS, with the widest strap that M8 allows. Over the
+# partition VDD_MAC and VSS keep the 20 um pitch, with VDD_MAC 6 um east of VSS.
 set mesh_width 2.0
-set core_pitch [expr {$bump_pitch / 4.0}]
-set core_step 5.0
+set core_pitch [expr {$bump_pitch / 8.0}]
+set core_step 2.5
 set partition_pitch [expr {$bump_pitch / 2.0}]
 set partition_step 6.0
 
@@ -72,7 +72,7 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpi
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.16 -offset 1.50 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 4.32 -offset 1.504 -nets {VDD VSS}
-add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 5.4 -offset 2.0 -nets {VDD VSS}
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.48 -pitch 10.8 -offset 2.0 -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M8 -width $mesh_width -spacing [expr {$core_step - $mesh_width}] -pitch $core_pitch \
   -offset [mesh_offset [lindex $rows 0] $core_ly -$core_step $core_pitch] -nets {VDD VSS}
 add_pdn_stripe -grid core -layer M9 -width $mesh_width -spacing [expr {$core_step - $mesh_width}] -pitch $core_pitch \
