@@ -45,4 +45,5 @@ ci-10,kabru_mte,3_3_place_gp,,,,,,,,f5665ad,.ci/run from a fresh clone with an e
 top-final-1,kabru_mte,5_4_eco,-104.85,,-3.16,0,0,,,f5665ad,reworked ECO on a copy of the first route: repairs +10.44 on SPEF with Steiner estimates beneath; whole netlist routed again (GRT 5.5 min no overflow; DRT about 1h20 clean); extracted -104.85 setup -3.16 hold 39 slew faults
 top-clock-1,kabru_mte,4_cts,,,,,,,,1df8199,probe on the clock-tree database of top-final-1: the lane clock gate ICGx2 takes 63 ps to the partition's pin (151.8 ps); SLVT ICGx4 gives 115.3 ps; repeaters on the port wire give 151.1 to 161.2 ps
 top-grid-1,kabru_mte,6_final,,,,,,,,012843c,probe on the layout of top-final-1 with the grid rebuilt in 13 variants: VDD drop 3.24% down to 1.10%; the chosen grid reads VDD 1.16% VSS 1.44% VDD_MAC 1.33% with sign-off's instance powers
+top-grid-1,kabru_mte,6_final,,,,,,,,4b95135,two more variants on the same layout: M8 and M9 every 5 um with M7 back at 10.8 um reads VDD 1.03% VSS 0.95% VDD_MAC 1.33%; taken in place of the denser M7
 ci-11,kabru_mte,3_3_place_gp,,,,,,,,969e356,.ci/run from a fresh clone with an empty HOME in 17.5 min with the new top grid and ECO: every step passed

@@ -74,25 +74,38 @@ Variants
    * - v18
      - v15, the data macros back on M5 at 2.16 um
      - 1.20%
+   * - v19
+     - v18, M8 and M9 every 5 um with VDD 2.5 um from VSS, M7 back to 10.8 um
+     - 1.03%
+   * - v20
+     - v19 with 1.6 um straps
+     - 1.19%
 
 v1 is worse than the base, and we did not find out why. The same kind of tag-macro grid helps once the mesh
-above it is dense (v15 against v12). v14 is the lowest, but M6 carried 27% of the signal demand at global
-route (top-route-4), against 10% on M7, so the extra metal goes to M7, M8 and M9 and to the tag macros only.
+above it is dense (v15 against v12). M6 carried 27% of the signal demand at global route (top-route-4), so no
+variant but v14 adds M6 outside the tag macros.
 
 Fix
 ---
 
-v18 went into the flow (commit 012843c). The partition keeps its 20 um pitch for VSS and VDD_MAC, at the new
+v18 went into the flow first (commit 012843c). Its M7 straps every 5.4 um took 12% of M7's routing resource, and
+in the clean run that followed (signoff-clean-3) global route's timing repair found 1,714 endpoints failing
+where top-route-4 had found 1,228, and was still at -62.4 ps after 160 iterations and 45 minutes, against 13
+minutes for all of top-route-4's repair. M8 and M9 carry no signal, so v19 puts the metal there and gives M7
+back to the signals (commit 4b95135). The partition keeps its 20 um pitch for VSS and VDD_MAC, at the new
 2.0 um width, so that the VSS straps of both grids still share their tracks. ``post_pdn.tcl`` carries the
 partition's M9 VSS straps to its north edge, and the bump map script gives feed points on both VDD straps under
 each VDD bump. With the flow's own scripts and the regenerated feed points the probe read::
 
-    VDD      Worstcase IR drop: 8.14e-03 V   Percentage drop  : 1.16 %
-    VSS      Worstcase IR drop: 1.01e-02 V   Percentage drop  : 1.44 %
-    VDD_MAC  Worstcase IR drop: 9.28e-03 V   Percentage drop  : 1.33 %
+    v18  VDD      Worstcase IR drop: 8.14e-03 V   Percentage drop  : 1.16 %
+    v18  VSS      Worstcase IR drop: 1.01e-02 V   Percentage drop  : 1.44 %
+    v18  VDD_MAC  Worstcase IR drop: 9.28e-03 V   Percentage drop  : 1.33 %
+    v19  VDD      Percentage drop  : 1.03 %
+    v19  VSS      Percentage drop  : 0.95 %
+    v19  VDD_MAC  Percentage drop  : 1.33 %
 
 VSS was fed the same instance powers as VDD, so the partition's own current reaches it only through its
 instance power in that list. The run that lays out the new grid gives the figures that count.
 
-Not checked here: routing and timing with the denser M7 (it takes 10% more of that layer), and DRC of the tag
-macros' M6 straps and their M6 to M7 vias. Both come with the next routed top.
+Not checked here: DRC of the 2.0 um M8 and M9 straps 0.5 um apart and of their vias, and of the tag macros' M6
+straps and their M6 to M7 vias. They come with the next routed top.
