@@ -52,9 +52,10 @@ set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 
 # With straps of 1.6 um every 20 um, VDD dropped 3.24% at the top (top-final-1), twice its share,
 # across the whole west half and not only at the tag macros. M8 and M9 carry no signal, so the
-# core mesh repeats every 5 um, VDD 2.5 um from VSS, with the widest strap that M8 allows. Over the
-# partition VDD_MAC and VSS keep the 20 um pitch, with VDD_MAC 6 um east of VSS.
-set mesh_width 2.0
+# core mesh repeats every 5 um, VDD 2.5 um from VSS. Straps 1 um wide or more need 1 um of space
+# beside them on M8 and M9, which sets their width at 1.5 um. Over the partition VDD_MAC and VSS
+# keep the 20 um pitch, with VDD_MAC 6 um east of VSS.
+set mesh_width 1.5
 set core_pitch [expr {$bump_pitch / 8.0}]
 set core_step 2.5
 set partition_pitch [expr {$bump_pitch / 2.0}]
