@@ -54,8 +54,9 @@ set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 # across the whole west half and not only at the tag macros. M8 and M9 carry no signal, so the
 # core mesh repeats every 5 um, VDD 2.5 um from VSS. Straps 1 um wide or more need 1 um of space
 # beside them on M8 and M9, which sets their width at 1.5 um. Over the partition VDD_MAC and VSS
-# keep the 20 um pitch, with VDD_MAC 6 um east of VSS.
+# keep the 20 um pitch with 2.0 um straps, VDD_MAC 6 um east of VSS.
 set mesh_width 1.5
+set partition_width 2.0
 set core_pitch [expr {$bump_pitch / 8.0}]
 set core_step 2.5
 set partition_pitch [expr {$bump_pitch / 2.0}]
@@ -115,10 +116,10 @@ add_pdn_connect -grid tag -layers {M6 M7} -cut_pitch 0.078
 set mac_lx [expr {[[$partition getBBox] xMin] / double($dbu)}]
 set mac_ly [expr {[[$partition getBBox] yMin] / double($dbu)}]
 define_pdn_grid -name partition -macro -instances u_mac -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid partition -layer M8 -width $mesh_width -spacing [expr {$partition_step - $mesh_width}] \
+add_pdn_stripe -grid partition -layer M8 -width $partition_width -spacing [expr {$partition_step - $partition_width}] \
   -pitch $partition_pitch -offset [mesh_offset [lindex $rows 0] $mac_ly 0 $partition_pitch] -nets {VSS VDD_MAC} \
   -extend_to_boundary
-add_pdn_stripe -grid partition -layer M9 -width $mesh_width -spacing [expr {$partition_step - $mesh_width}] \
+add_pdn_stripe -grid partition -layer M9 -width $partition_width -spacing [expr {$partition_step - $partition_width}] \
   -pitch $partition_pitch -offset [mesh_offset [lindex $columns 0] $mac_lx 0 $partition_pitch] -nets {VSS VDD_MAC} \
   -extend_to_boundary
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.114

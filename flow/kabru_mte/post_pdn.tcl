@@ -29,13 +29,14 @@ foreach strap $straps {
   foreach other $straps {
     lassign $other other_layer ox1 oy1 ox2 oy2 other_over
     if {$other_over || $other_layer ne $layer} continue
+    # Straps on one track share their centre line. The bridge takes the narrower width.
     set gap {}
-    if {$layer eq "M9" && $ox1 == $x1 && $ox2 == $x2 && $oy2 < $y1} {
-      set gap [list $x1 $oy2 $x2 $y1]
-    } elseif {$layer eq "M8" && $oy1 == $y1 && $oy2 == $y2 && $ox2 < $x1} {
-      set gap [list $ox2 $y1 $x1 $y2]
-    } elseif {$layer eq "M8" && $oy1 == $y1 && $oy2 == $y2 && $ox1 > $x2} {
-      set gap [list $x2 $y1 $ox1 $y2]
+    if {$layer eq "M9" && $ox1 + $ox2 == $x1 + $x2 && $oy2 < $y1} {
+      set gap [list [expr {max($x1, $ox1)}] $oy2 [expr {min($x2, $ox2)}] $y1]
+    } elseif {$layer eq "M8" && $oy1 + $oy2 == $y1 + $y2 && $ox2 < $x1} {
+      set gap [list $ox2 [expr {max($y1, $oy1)}] $x1 [expr {min($y2, $oy2)}]]
+    } elseif {$layer eq "M8" && $oy1 + $oy2 == $y1 + $y2 && $ox1 > $x2} {
+      set gap [list $x2 [expr {max($y1, $oy1)}] $ox1 [expr {min($y2, $oy2)}]]
     }
     if {[llength $gap] && [ord::dbu_to_microns [expr {max([lindex $gap 2] - [lindex $gap 0], [lindex $gap 3] - [lindex $gap 1])}]] < 25.0} {
       odb::dbSBox_create $bridges [[ord::get_db_tech] findLayer $layer] {*}$gap STRIPE
