@@ -47,3 +47,4 @@ top-clock-1,kabru_mte,4_cts,,,,,,,,1df8199,probe on the clock-tree database of t
 top-grid-1,kabru_mte,6_final,,,,,,,,012843c,probe on the layout of top-final-1 with the grid rebuilt in 13 variants: VDD drop 3.24% down to 1.10%; the chosen grid reads VDD 1.16% VSS 1.44% VDD_MAC 1.33% with sign-off's instance powers
 top-grid-1,kabru_mte,6_final,,,,,,,,4b95135,two more variants on the same layout: M8 and M9 every 5 um with M7 back at 10.8 um reads VDD 1.03% VSS 0.95% VDD_MAC 1.33%; taken in place of the denser M7
 ci-11,kabru_mte,3_3_place_gp,,,,,,,,969e356,.ci/run from a fresh clone with an empty HOME in 17.5 min with the new top grid and ECO: every step passed
+top-grid-1,kabru_mte,6_final,,,,,,,,73bf922,the grid as taken after the spacing table of M8 and M9: 1.5 um core straps every 5 um and 2.0 um partition straps every 20 um read VDD 1.24% VSS 1.15% VDD_MAC 1.33%

@@ -80,6 +80,9 @@ Variants
    * - v20
      - v19 with 1.6 um straps
      - 1.19%
+   * - final
+     - v19 with 1.5 um straps outside the partition and 2.0 um over it
+     - 1.24%
 
 v1 is worse than the base, and we did not find out why. The same kind of tag-macro grid helps once the mesh
 above it is dense (v15 against v12). M6 carried 27% of the signal demand at global route (top-route-4), so no
@@ -92,8 +95,11 @@ v18 went into the flow first (commit 012843c). Its M7 straps every 5.4 um took 1
 in the clean run that followed (signoff-clean-3) global route's timing repair found 1,714 endpoints failing
 where top-route-4 had found 1,228, and was still at -62.4 ps after 160 iterations and 45 minutes, against 13
 minutes for all of top-route-4's repair. M8 and M9 carry no signal, so v19 puts the metal there and gives M7
-back to the signals (commit 4b95135). The partition keeps its 20 um pitch for VSS and VDD_MAC, at the new
-2.0 um width, so that the VSS straps of both grids still share their tracks. ``post_pdn.tcl`` carries the
+back to the signals (commit 4b95135). The technology's spacing table then asks 1 um beside an M8 or M9 strap of
+1 um or more on a long parallel run, which v19's 2.0 um straps 0.5 um apart break on every pair, so the core
+straps are 1.5 um wide at the 5 um pitch (commit 91ab661). Over the partition VSS and VDD_MAC keep their 20 um
+pitch at 2.0 um (commit 73bf922): at 1.5 um VDD_MAC read 1.53%. The VSS straps of both grids still share their
+tracks, and the bridges between them take the narrower width. ``post_pdn.tcl`` carries the
 partition's M9 VSS straps to its north edge, and the bump map script gives feed points on both VDD straps under
 each VDD bump. With the flow's own scripts and the regenerated feed points the probe read::
 
@@ -103,9 +109,12 @@ each VDD bump. With the flow's own scripts and the regenerated feed points the p
     v19  VDD      Percentage drop  : 1.03 %
     v19  VSS      Percentage drop  : 0.95 %
     v19  VDD_MAC  Percentage drop  : 1.33 %
+    final VDD     Percentage drop  : 1.24 %
+    final VSS     Percentage drop  : 1.15 %
+    final VDD_MAC Percentage drop  : 1.33 %
 
 VSS was fed the same instance powers as VDD, so the partition's own current reaches it only through its
 instance power in that list. The run that lays out the new grid gives the figures that count.
 
-Not checked here: DRC of the 2.0 um M8 and M9 straps 0.5 um apart and of their vias, and of the tag macros' M6
-straps and their M6 to M7 vias. They come with the next routed top.
+Not checked here: DRC of the new M8 and M9 straps and their vias, and of the tag macros' M6 straps and their M6
+to M7 vias, beyond reading the spacing tables of M6 to M9. They come with the next routed top.
