@@ -48,3 +48,8 @@ top-grid-1,kabru_mte,6_final,,,,,,,,012843c,probe on the layout of top-final-1 w
 top-grid-1,kabru_mte,6_final,,,,,,,,4b95135,two more variants on the same layout: M8 and M9 every 5 um with M7 back at 10.8 um reads VDD 1.03% VSS 0.95% VDD_MAC 1.33%; taken in place of the denser M7
 ci-11,kabru_mte,3_3_place_gp,,,,,,,,969e356,.ci/run from a fresh clone with an empty HOME in 17.5 min with the new top grid and ECO: every step passed
 top-grid-1,kabru_mte,6_final,,,,,,,,73bf922,the grid as taken after the spacing table of M8 and M9: 1.5 um core straps every 5 um and 2.0 um partition straps every 20 um read VDD 1.24% VSS 1.15% VDD_MAC 1.33%
+signoff-clean-3,kabru_mac,5_4_eco,119.00,,10.00,0,0,,,48743cd,make signoff from a clean checkout: ECO check +118.64 setup +6.34 hold 101 slew faults; the ECO changed 100 cells and 198 nets and kept every other wire; its route clean in 13 min; no slew fault after
+signoff-clean-3,kabru_mac,signoff,119.0,,10.2,,0,5760,37213,48743cd,SIGNOFF PASS kabru_mac in the clean checkout: IR 0.156%; power 25.36 mW; wire 232429 um
+signoff-clean-3,kabru_mte,5_1_grt,-62.43,,,0,,,,48743cd,grid of 012843c (M7 every 5.4 um): repair from -142.5 on 1714 endpoints stood at -62.4 after 160 iterations and 45 min; stopped
+signoff-clean-3,kabru_mte,4_1_cts,-1.14,,-2.36,,,,,73bf922,lane clock gate ICGx4 SLVT: partition clock pin 116.1 ps against a target of 123.5 ps on placement parasitics
+signoff-clean-3,kabru_mte,5_1_grt,-53.24,,,0,,,,73bf922,no overflow; M7 resource back; repair from -142.5 on 1664 endpoints at -53.2 after 170 iterations and 40 min when recorded; run goes on

@@ -1,0 +1,136 @@
+signoff-clean-3: make signoff from a clean checkout, with the reworked ECO, grid and lane clock gate
+==================================================================================================
+
+A fresh clone of the project in a folder of its own, with its own ``build/``, ran ``make signoff``. The run was
+stopped and started again five times as the flow changed under it. Each time the clone was brought to the new
+commit, and ``make`` rebuilt only the stages whose inputs had changed in content.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 10 12 70
+
+   * - start
+     - commit
+     - threads
+     - what it built, and why it was stopped
+   * - 1
+     - 6f422b8
+     - 8
+     - the partition's synthesis to detailed route; stopped as the ECO was reworked, before the partition's ECO
+   * - 2
+     - 48743cd
+     - 8
+     - the partition's ECO, finish, views and sign-off (SIGNOFF PASS); the top's synthesis to clock tree, and global
+       route's timing repair; stopped there to add threads
+   * - 3
+     - 48743cd
+     - 12
+     - the partition's sign-off again (every ``make signoff`` runs it), the top's global route again; stopped when
+       its timing repair stalled on the grid of 012843c (top-grid-1)
+   * - 4
+     - 511eb6f
+     - 12
+     - the top's floorplan and placement with the grid of 4b95135; stopped when that grid's 2.0 um M8 and M9
+       straps 0.5 um apart were found to break the technology's spacing table
+   * - 5
+     - 91ab661
+     - 12
+     - the top's floorplan with 1.5 um straps; stopped when VDD_MAC read 1.53% on them
+   * - 6
+     - 73bf922
+     - 12
+     - the top from its floorplan on
+
+The partition's stages from synthesis to detailed route ran at 6f422b8 and stand for every later commit, since
+none of their inputs changed.
+
+Partition
+---------
+
+The ECO check on the extracted wires of the partition's route, and the reworked ECO (top-eco-1)::
+
+    ECO check: 101 slew and 0 capacitance violations
+    worst slack max 118.64
+    worst slack min 6.34
+    ECO: 100 cells added, resized or moved, 198 nets touched, 98 wires removed, 198 nets to route
+    [INFO DRT-0199]   Number of violations = 0.
+    ECO after repair
+    worst slack max 119.00
+    worst slack min 10.00
+
+The ECO's detailed route took 13 minutes at 8 threads, 15.5 GB at its peak. Sign-off of the partition::
+
+    SIGNOFF PASS kabru_mac: 25 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - figure
+     - mac-signoff-3 (7798ef8)
+     - signoff-clean-3
+   * - setup slack at SS
+     - +118.8 ps
+     - +119.0 ps
+   * - hold slack at FF
+     - +8.7 ps
+     - +10.2 ps
+   * - IR drop on VDD_MAC
+     - within 0.8%
+     - 0.156% (1.09 mV)
+   * - cells (synthesis, placed)
+     - 37,213
+     - 37,213, 39,757
+   * - wire length
+     -
+     - 232,429 um
+   * - power
+     -
+     - 25.36 mW
+
+Top
+---
+
+Its clock tree step, at 48743cd with the grid of 012843c::
+
+    Lane clock gate u_lane_clock_gate.u_cell is now ICGx4_ASAP7_75t_SL
+    Partition clock: mean register arrival 295.3 ps, partition tree 168.7 ps, target 126.5 ps, lane_clock_root_out gives 115.4 ps
+
+The partition's clock pin is now reached 11 ps before the target, where top-final-1 reached it 28 ps after. The
+buffer at the clock port still gives the arrival closest to the target.
+
+Global route on the grid of 012843c had no overflow, with M7 carrying 10.3% of its smaller resource::
+
+    M7              771118         79393           10.30%             0 /  0 /  0
+    Total          5268738       1501320           28.49%             0 /  0 /  0
+
+Its timing repair started from -142.5 ps on 1,714 endpoints (top-route-4: -143.4 ps on 1,228) and stood at
+-62.4 ps after 160 iterations and 45 minutes, where top-route-4's whole repair had taken 13 minutes.
+
+With the grid of 73bf922 (start 6), the clock tree step::
+
+    Partition clock: mean register arrival 292.2 ps, partition tree 168.7 ps, target 123.5 ps, lane_clock_root_out gives 116.1 ps
+    worst slack max -1.14
+    worst slack min -2.36
+
+Global route had no overflow, and M7 had its resource of top-route-4 back::
+
+    M7              880796         84340            9.58%             0 /  0 /  0
+    Total          5378680       1503723           27.96%             0 /  0 /  0
+
+Its timing repair found 1,664 failing endpoints, so the extra ones of start 3 did not come from the M7 straps.
+The worst stayed on the system-cache response registers and the metadata cache's row bypass, as in
+top-route-4. When this record was written the repair stood at -53.2 ps after 170 iterations and 40 minutes::
+
+        170* |       1 |     114 |       32 |      3 |    23 |    +0.0% |  -53.243 |   -12446.6 |   -34543.4 |   1664 | u_core.u_mc_link.mc_req
+
+Which endpoints were added against top-route-4's 1,228 was not read. The partition's clock pin comes about
+35 ps earlier than in top-route-4, which takes that much from the paths into the partition, so they are the
+first to look at.
+
+Not run yet
+-----------
+
+The top's detailed route, ECO, finish and sign-off, the project's own checks on the new top, and the hand-off
+views. The run goes on from its stamps.
+

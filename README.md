@@ -15,21 +15,24 @@ data macros in two rows 8 um apart, and the stack of four tag macros.
 
 ## Status
 
-`kabru_mac` is **signed off** (SIGNOFF PASS, run mac-signoff-3, commit 7798ef8), and a clean checkout rebuilt and
-signed it off again with `make signoff`, with the same figures (run signoff-clean-2, commit 31c4012). The top
-`kabru_mte` is **not signed off**. It is routed with no violation, through GDS, and the sign-off command ran on it
-in `func`, `func_macoff` and `scan_shift` (run top-final-1): of its items, timing, slew and IR drop fail. Setup
-misses by 103.1 ps at SS on long wires of the metadata cache and the memory-controller response path, hold by 2.2
-ps at FF, and 126 pins break the slew limit. The ECO stage that should repair these on the extracted wires left the
-nets that it made without parasitics, and read -310.5 ps after its route, so its result was set aside; reworked,
-it read -104.85 ps after its route. Over both levels, `clk` reaches the partition's registers at up to
-352.5 ps (limit 350) with 93.1 ps of skew (limit 80). The project's own checks of clamps, scan shift, reset and
-power cycle pass on the final netlists. `make signoff` has not yet run from a clean checkout through the top. The
-RTL is frozen at commit 8abd23b, and the die outline is fixed with it at 210.006 um by 272.16 um.
+`kabru_mac` is **signed off** (SIGNOFF PASS). A clean checkout rebuilt it with `make signoff` and the reworked
+ECO and signed it off again at +119.0 ps setup and +10.2 ps hold (run signoff-clean-3, commit 48743cd). The top
+`kabru_mte` is **not signed off**. Its last full sign-off run, on its first detailed route (run top-final-1,
+commit 1df8199), failed timing, slew and IR drop: setup missed by 103.1 ps at SS on long wires, hold by 2.2 ps at
+FF, 126 pins broke the slew limit, VDD dropped 3.24% against the top's 1.6% share, and over both levels `clk`
+reached the partition's registers at up to 352.5 ps (limit 350) with 93.1 ps of skew (limit 80). Since then the
+ECO keeps the wires of the nets that it does not touch, so that its repairs survive its route (run top-eco-1),
+the lane clock gate is an SLVT ICGx4 that reaches the partition's clock pin 36 ps earlier (run top-clock-1), and
+the top's grid is rebuilt, which reads 1.24% on VDD on the old layout (run top-grid-1). The clean checkout of
+signoff-clean-3 is rebuilding the top with all three (commit 73bf922). When this was written it was in global
+route's timing repair, at -53.2 ps after 170 iterations, so `make signoff` has not yet run through the top from
+a clean checkout. The project's own checks of
+clamps, scan shift, reset and power cycle pass on the final netlists of top-final-1. The RTL is frozen at commit
+8abd23b, and the die outline is fixed with it at 210.006 um by 272.16 um.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +118.8 ps setup and +8.7 ps hold on extracted parasitics. The routed top -103.1 ps setup at SS on 1,243 endpoints and -2.2 ps hold at FF, before any ECO (open) | mac-signoff-3, 7798ef8; top-final-1, 1df8199 |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top -103.1 ps setup at SS on 1,243 endpoints and -2.2 ps hold at FF, before any ECO (open) | signoff-clean-3, 48743cd; top-final-1, 1df8199 |
 | tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles | mac-signoff-3 bench, 7798ef8 |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | mac-signoff-3 bench, 7798ef8 |
 | tag-check verdict | at most 6 cycles after acceptance | the response is offered exactly at the 7th edge when nothing older is pending, which puts the verdict register at the 4th edge; checked in every run | mac-signoff-3 bench, 7798ef8 |
@@ -39,8 +42,8 @@ RTL is frozen at commit 8abd23b, and the die outline is fixed with it at 210.006
 | outline | about 1.3 times as tall as wide | die 210.006 x 272.16 um, `kabru_mac` 114.804 x 90.18 um, fixed at RTL freeze | top-place-7, 49f0aad |
 | SLVT share | at most 35% of cells | 17.6% of 110,379 cells in both final netlists (16.7% at the top, 19.2% in `kabru_mac`) | top-final-1, 1df8199 |
 | port budgets | SC 445 ps, MC 555 ps, AXI4-Lite 1,000 ps outside | held by the SDC; the sdc, constrained and exceptions checks pass at both levels, and flat timing finds 130.5 ps of setup and 14.2 ps of hold or more on the paths across the partition's edge | mac-signoff-3, 7798ef8; top-final-1, 1df8199 |
-| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 259.5 to 352.5 ps (mean 303.8), skew 93.1 ps, the latest at the partition's registers; `cfg_clk` 250.4 to 292.8 ps, skew 42.5 ps (open: `clk` 2.5 ps over and skew 13.1 ps over) | top-final-1, 1df8199 |
-| static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` within its 0.8% share; the top's VDD 3.24% against its 1.6% share, and VSS not judged, since one source point of the bump map lies past the end of its strap (open) | mac-signoff-3, 7798ef8; top-final-1, 1df8199 |
+| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 259.5 to 352.5 ps (mean 303.8), skew 93.1 ps, the latest at the partition's registers; `cfg_clk` 250.4 to 292.8 ps, skew 42.5 ps (open: `clk` 2.5 ps over and skew 13.1 ps over). With the new lane clock gate the partition's pin is reached at 115.4 ps against the 126.5 ps target, on placement parasitics | top-final-1, 1df8199; signoff-clean-3, 48743cd |
+| static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` 0.16% against its 0.8% share; the top's VDD 3.24% against its 1.6% share, VSS not judged (open). The rebuilt grid on the same layout: VDD 1.24%, VSS 1.15%, VDD_MAC 1.33% (an estimate, not a sign-off figure) | signoff-clean-3, 48743cd; top-final-1, 1df8199; top-grid-1, 73bf922 |
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 6.48 um outside the partition | top-final-1, 1df8199 |
 | power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | no unknown in 11,359 always-on flop and SRAM output bits, 71 clamps and 12 control outputs over two power cycles, on both final netlists | top-final-1, 1df8199 |
 | scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,168 to 2,171 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists | top-final-1, 1df8199 |
@@ -50,23 +53,21 @@ RTL is frozen at commit 8abd23b, and the die outline is fixed with it at 210.006
 The top's figures rest on its extracted wires, and on the kit's fakeram views, which have one timing table for
 every corner.
 
-Closed: the specification, interface and design review; the Murphi models (`make model`); the RTL of both levels,
-frozen; the bench with 11 runs, coverage and mutants on both levels; `kabru_mac` to GDS and signed off, with its
-hand-off views (LEF and Liberty for each corner, each written in an openroad session of its own); the UPF of both
-levels; the top routed clean and through GDS, with its hand-off views in `build/handoff/` (written by the commands
-of `make handoff`); the top's sign-off run in all three modes, with every item but timing, slew and IR drop
-passing; the clamp, pin-order, utilization, SLVT, scan-shift, reset and power-cycle checks on the final netlists;
-the project's own checks' selftests; `make ci`.
+Closed: the specification, interface, integration notes and design review; the Murphi models (`make model`); the
+RTL of both levels, frozen; the bench with 11 runs, coverage and mutants on both levels; `kabru_mac` to GDS and
+signed off, from a clean checkout too, with its hand-off views (LEF and Liberty for each corner, each written in
+an openroad session of its own); the UPF of both levels; the top routed clean and through GDS, with its hand-off
+views in `build/handoff/` (written by the commands of `make handoff`); the top's sign-off run in all three modes,
+with every item but timing, slew and IR drop passing; the clamp, pin-order, utilization, SLVT, scan-shift, reset
+and power-cycle checks on the final netlists; the project's own checks' selftests; `make ci` (run ci-11).
 
-Open: the top's timing (-103.1 ps setup, -2.2 ps hold) and its 126 slew faults. The ECO stage now gives the nets
-that its repairs make Steiner estimates and routes the whole repaired netlist again (commit f5665ad); on the top's
-first route its repairs reach +10.44 ps setup, but the whole netlist routed again reads -104.85 ps, so the stage
-has to keep the wires of the nets that it does not touch; the partition's clock pin, reached about 27 ps later than
-the tree hook aims, which puts `clk` 2.5 ps over its insertion limit and 13.1 ps over its skew limit; the top's IR
-drop and the VSS strap under one bump; `make signoff` from a clean checkout through the top. `signoff/pending`
-lists each with its figure. A top detailed route takes 1.2 to 1.5 hours and 31 GB at 8 threads, so only one runs at
-a time on this machine. The cell count is about twice the estimate, and the locked planned sizes (56,000 cells for
-`kabru_mac` and 44,000 for `kabru_mte`) are twice the requirements' estimates, which is listed there too.
+Open: the top's timing (-103.1 ps setup, -2.2 ps hold) and its 126 slew faults, for the reworked ECO to repair;
+its first use on a copy of the top's route stopped twice on one register's pin with DRT-1231, which the script
+now routes past, and was not run to its end. The partition's clock pin and the top's IR drop, whose fixes are
+in the flow but not yet measured on a routed top. `make signoff` from a clean checkout through the top.
+`signoff/pending` lists each with its figure. A top detailed route takes about an hour and 31 GB, so only one
+runs at a time on this machine. The cell count is about twice the estimate, and the locked planned sizes (56,000
+cells for `kabru_mac` and 44,000 for `kabru_mte`) are twice the requirements' estimates, which is listed there too.
 
 ## Use
 
