@@ -53,3 +53,4 @@ signoff-clean-3,kabru_mac,signoff,119.0,,10.2,,0,5760,37213,48743cd,SIGNOFF PASS
 signoff-clean-3,kabru_mte,5_1_grt,-62.43,,,0,,,,48743cd,grid of 012843c (M7 every 5.4 um): repair from -142.5 on 1714 endpoints stood at -62.4 after 160 iterations and 45 min; stopped
 signoff-clean-3,kabru_mte,4_1_cts,-1.14,,-2.36,,,,,73bf922,lane clock gate ICGx4 SLVT: partition clock pin 116.1 ps against a target of 123.5 ps on placement parasitics
 signoff-clean-3,kabru_mte,5_1_grt,-53.24,,,0,,,,73bf922,no overflow; M7 resource back; repair from -142.5 on 1664 endpoints at -53.2 after 170 iterations and 40 min when recorded; run goes on
+ci-12,kabru_mte,3_3_place_gp,,,,,,,,246a3ef,.ci/run from a fresh clone with an empty HOME in 18.1 min with the grid of 73bf922: every step passed
