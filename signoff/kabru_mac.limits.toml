@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 56000
+cells = 38000
 
 [limits]
 ir_drop_pct = 0.8
@@ -19,3 +19,8 @@ name = "clk"
 modes = ["scan_shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.033]
+
+[[goal]]
+figure = "die_area_um2"
+min = 10348.0
+max = 10358.0

@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 44000
+cells = 64000
 
 [limits]
 ir_drop_pct = 1.6
@@ -64,3 +64,8 @@ max = 2.0
 [[goal]]
 figure = "bench_mac_line_cycles"
 max = 11.0
+
+[[goal]]
+figure = "die_area_um2"
+min = 57150.0
+max = 57160.0
