@@ -534,9 +534,8 @@ before request B. *Same line* means the same 64-byte data line.
      - not supported (see the limitations in the specification). A flush first makes memory current
    * - flush
      - a CACHE_CTRL flush is written while requests are open
-     - lookups stop within two cycles of the flush command, once a miss in progress is done, and start again when
-       the flush ends. Requests accepted meanwhile wait, at most four of them, and acceptance then stops. The flush
-       begins once the lookups in progress are done and every MAC request that has passed its MAC-line lookup has
+     - acceptance stops within two cycles of the flush command and starts again when the flush ends. The flush
+       begins once every request accepted before acceptance stopped has had its lookup and every MAC request that has passed its MAC-line lookup has
        its MAC compared or committed. It writes back every dirty metadata line and invalidates all lines. When
        FLUSH_BUSY reads 0, every write-back has entered the block's memory-controller request register, and once
        they have reached memory it holds the color and MAC updates of every request answered before the flush
@@ -563,7 +562,9 @@ before request B. *Same line* means the same 64-byte data line.
        use either
    * - key
      - a KEY register is written while MAC requests are open
-     - a MAC request uses the key that is set when its lane pass starts
+     - a MAC request accepted after the B transfer of a KEY write uses the new key, and one accepted before it can
+       use either. Acceptance stops from the write until no MAC request accepted before it is still waiting for
+       its lane pass
    * - syndrome
      - a fault is reported in the cycle in which software clears the syndrome
      - the fault becomes the new first fault
@@ -581,11 +582,11 @@ before request B. *Same line* means the same 64-byte data line.
 Latency and rates
 -----------------
 
-- The tag-check verdict of a request whose metadata lookups hit is registered inside the block no later than the
-  sixth edge after its completion, provided that no older request waits in the request queue, is in the
-  lookup or waits for a metadata fill. Returning lane results do not affect it. With nothing older in the block
-  it is the fourth edge, or the fifth in a region with both TAG_EN and MAC_EN, which takes two lookups. A burst
-  of requests in such regions exceeds the bound for the requests at its end.
+- The tag-check verdict of a request whose color lookup hits is registered inside the block no later than the
+  sixth edge after its completion, whatever is older in the block. With nothing older it is the fourth edge.
+  ``sc_req_ready`` stays low while a request taken now could not meet this bound: behind a waiting request, a
+  slot held in the lookup, a request with both TAG_EN and MAC_EN (which takes two lookups), a metadata miss, a
+  fill, a write-back or a flush. A request is complete at the acceptance of its last beat.
 - Seen at the pins, a one-beat request that needs no memory access (TAG_FAULT, ERROR, TAG_READ, TAG_WRITE, or a
   refused MAC request) and finds nothing older in the block, with ``sc_rsp_ready`` high, has ``sc_rsp_valid``
   high from the sixth edge after its acceptance. Under the bound above it is high no later than the eighth
@@ -791,7 +792,7 @@ pin falls, before the synchronizer has caught up.
        the pin fell may or may not take effect, and its B transfer may not come. A write whose AW or W is still
        held at the port when the pin falls never takes effect. The R transfer of a read in progress may not come.
        ``cfg_irq`` falls. Requests already past their region match finish with the settings that they saw
-       there, except that a MAC request whose lane pass starts after the reset uses the cleared key.
+       there, and every open MAC request keeps the key that it was accepted under.
        The ``clk`` domain is otherwise untouched
      - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``, ``cfg_rvalid``
 

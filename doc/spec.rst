@@ -118,32 +118,71 @@ starts cycle 2.
        the color field is clocked, unless the bypass register holds its row. A MAC-line hit pins its way
    * - 2
      - the 256-bit row is read out, or taken from the bypass register, and the line's 16-bit color field is
-       selected. A color update forms the new row and loads it into the bypass register
+       selected. The row select is a register with one bit per data macro, loaded at the edge that starts the
+       cycle, so it costs no cycle. A color update forms the new row and loads it into the bypass register
    * - 3
      - colors compared with the pointer tag over the touched granules. The verdict is registered, and a color
        update's row is written, at the edge that ends the cycle
 
-With no older request in the way, the verdict is registered at the fourth edge after the request's last beat,
-two edges inside the limit of six.
+The verdict is the registered result of the color compare. With no older request in the way it is registered
+at the fourth edge after the request's last beat, two edges inside the limit of six.
 
 - A hazard never delays the lookup or the verdict. A request that meets an open entry on its line still takes
   its lookup, and only its memory request, its lane pass and its response wait.
 - A request in a region with both enables takes two lookups, its color line and then its MAC line in the next
   cycle. The MAC lookup needs only the tag macros, because the MAC itself is read when the lane result returns.
-  Its verdict is registered at the fifth edge, and the request holds the lookup for two cycles.
+  Its verdict is registered at the fourth edge like any other, and its outcome, which also needs the MAC-line
+  lookup, at the fifth. The request holds the lookup for two cycles.
 - A miss stalls the lookup until the fill is in, and the missing lookup then reads the tags again.
-- A later lookup of the row that a color update writes takes the row from the bypass register. A lookup of
-  another row of that macro waits one cycle, because the macro is being written in the cycle in which it would
-  be read. Acceptance never pauses for an update.
+- A later lookup of the row that a color update writes takes the row from the bypass register. The match is
+  made in cycle 1 against the row that the register will hold in the lookup's cycle 2, that is, the row of an
+  update in cycle 2 if there is one, and otherwise the row the register holds. The rows of a victim leave the
+  register when the victim is chosen. A lookup of another row of that macro waits one cycle, because the macro
+  is being written in the cycle in which it would be read.
 - A lane result passes cycles 1 to 3 like a lookup, in a slot that acceptance keeps free (see `Lane result
   slot`_), so it never takes a cycle from a lookup. A commit writes its row at the end of its cycle 3, as a
   color update does, and uses the same bypass register and wait.
 
-The six-edge bound holds for a request that finds no older request in the request queue or the lookup and no
-fill in progress, whatever the lane results do. Behind an older request, the one-cycle wait for a row write to
-another row of the same macro costs a cycle. A burst of requests in regions with both enables takes two lookup
-cycles per request, so the requests at its end see their verdict later than six edges after their last beat.
-We state this as a limitation.
+Acceptance and the verdict bound
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A request is taken only when the lookup can start it in its cycle 0, so every verdict on a metadata hit is
+registered by the sixth edge after acceptance. ``sc_req_ready`` is a register, so the condition is formed in
+the cycle before, and ready is low after a cycle in which
+
+- a request waits in the request queue,
+- a slot stays in cycle 1 (for a row write, for the tag port during a fill or flush, or on its second miss),
+- a request with both enables enters the lookup, or its second lookup follows,
+- a slot misses for the first time, or a retried slot waits,
+- a fill, a write-back or a flush holds the lookup, or a flush command is pending,
+- a last beat can be taken at this edge while a color update in cycle 1 or a commit entering cycle 2 will
+  write its row at the edge after next, because the request that this beat completes could then wait in its
+  cycle 1 and hold the request taken behind it twice,
+- the working key differs from the KEY registers (see `MAC lanes`_).
+
+The lane result slot closes acceptance on its own terms (see `Lane result slot`_). A request taken at the edge
+before ready falls can find one slot ahead of it for one extra cycle, the second lookup of a request with both
+enables, and it can wait for row writes of its own, which come from the requests ahead of it at no more than
+two successive edges. Its verdict is therefore registered at the sixth edge at the latest.
+
+READ and WRITE streams in a region with TAG_EN keep one line every 2 cycles, since they write no rows and a
+line takes two cycles of the links anyway. A request with both enables closes acceptance for two cycles, well
+inside its 11-cycle line rate. Color updates (TAG_WRITE and WRITE_TAG) close acceptance for a cycle behind
+each one, so a stream of them runs at about one line every 2.5 cycles.
+
+A miss is seen in cycle 1, after ready for the next two edges has been decided, so up to two requests can be
+accepted behind a slot that misses. A slot that misses for the first time therefore goes to a retry queue of
+four, and the requests behind it take their lookups. A request has at most one slot in the queue at a time,
+because the MAC slot of a request with both enables is formed only when its color slot hits, so the queue holds
+the missing slot and those of the two requests behind it. Retried slots return in order once the request queue
+is empty. A returning slot repeats only its tag read, and keeps its region match, order number, refusal and
+hazard matches from its cycle 0. A returning slot that misses again starts the fill, and acceptance stays
+closed until no slot is retried or waiting. A MAC abort marks the slots in the retry queue as it marks those in
+the lookup. A request that passes a retried slot is on another metadata line, because requests on one data line
+share their color and MAC lines and are retried in order. Its color update, memory request and lane pass
+therefore never meet those of the retried request, and verdicts of different lines can be registered out of
+request order. Responses and the syndrome stay in request order. The first slot of a request with both enables
+can pass its MAC slot's retry, so its tag-check result is kept by line-buffer entry until the MAC slot's verdict.
 
 Lane result slot
 ~~~~~~~~~~~~~~~~
@@ -192,9 +231,10 @@ The cache has 64 sets of 4 ways of 64-byte lines, 16 KB in all. The set is ``met
   the pending counts of the plan. The victim choice skips every way that such a record holds, and a miss in a
   set whose four ways are all held waits. Otherwise the victim is the lowest-numbered invalid way, then the
   pseudo-LRU way, then the lowest-numbered free way.
-- A flush stops the lookup within two cycles of the command, once a miss in progress is done. It starts once
-  cycles 2 and 3 hold no lookup, no MAC request is pinned and no lane result waits. It writes back the dirty
-  lines one at a time and then invalidates all lines. Requests accepted meanwhile wait in the request queue.
+- A flush command closes acceptance. The lookup stops once every accepted request has passed cycle 1 and no
+  slot waits for retry, so none of them waits through the flush. The flush starts once cycles 2 and 3 hold no
+  lookup, no MAC request is pinned and no lane result waits. It writes back the dirty lines one at a time and
+  then invalidates all lines.
 
 The pinned way is what makes a deferred MAC access safe. Without it, a MAC access 66 or more cycles after the
 lookup could land in a way that had meanwhile been refilled with another line.
@@ -251,8 +291,9 @@ The rule has three parts.
 
 - The stored MAC is read when the lane result returns, for reads and writes alike.
 - The way is pinned from lookup until then, through the set and way recorded in the request's entry.
-- Lane passes start in verdict order, which is request order, and a MAC read's memory read waits for every
-  older write on its line.
+- Lane passes start in verdict order, and a MAC read's memory read waits for every older write on its line.
+  Verdict order is request order for requests on one line, because a retried slot holds back every later
+  request on its metadata lines (see `Acceptance and the verdict bound`_).
 
 Lanes finish in dispatch order and MAC accesses are made in result order, so R's compare always follows W's
 commit.
@@ -273,6 +314,17 @@ Each lane computes one MAC in 66 cycles.
   carry-propagate add. This is the loop that must close in one cycle.
 - The chaining add is done once for all lanes. The result port selects the finishing lane's words ``a``, ``b``,
   H0 and H1 with an AND-OR that gives zero when no lane finishes, adds them, and registers the result.
+
+The chaining input is formed from a working copy of the key in the ``clk`` domain, and not from the KEY
+registers. The copy is loaded from the registers in every cycle in which no MAC request is open, that is, none
+is in the request queue, the lookup, the retry queue, a line-buffer entry, the dispatch queue or a lane pass.
+Acceptance is closed while the copy differs from the registers, so after a KEY write the open MAC requests
+finish with the old key, the copy is then loaded, and every request accepted after that uses the new key. Under
+sustained MAC traffic a KEY write therefore stalls acceptance for up to about 70 cycles. A ``rst_cfg_n`` reset
+alone, which clears the registers and disables the regions, leaves every open MAC request with the key that it
+was accepted under. Without the copy, a partial MAC write open at such a reset would commit
+a MAC under the cleared key and be answered OKAY, and its line would read back with INTEGRITY_FAULT once the key
+was restored.
 
 All lanes share one 256-bit input bus fed from the line buffer, three beats per line (chaining input and two
 line beats). The input bus is registered at the partition edge. Lanes are used in round-robin order and have a
@@ -528,9 +580,11 @@ Neither is the target. Both figures are printed beside the target by the floorpl
   south edge, ways 0 and 1 below and ways 2 and 3 above, behind a 24 um channel on the west edge for the
   system-cache link and a 16 um one on the east edge. With four macros of 33.25 um across the 207.8 um core, each
   pair channel comes out at 17.4 um, above the 12 um minimum.
-- The rows are 8 um apart. The row select and the write bus of the metadata cache join all eight macros, so
-  2 x 256 bits run between the two pair channels of each row, and over a macro only M6 is free for them. With
+- The rows are 8 um apart. The merged read row and the write bus of the metadata cache join all eight macros,
+  so 2 x 256 bits run between the two pair channels of each row, and over a macro only M6 is free for them. With
   abutting rows the lower row overflowed in global routing, so the channel between the rows takes that traffic.
+  The row select is registered, one bit for each macro, and the rows are merged by pair inside each pair's
+  channel first.
 - The two line-buffer macros form a facing pair with a 16 um channel, right-aligned with ``kabru_mac`` and 17 um
   south of it, which leaves the dispatch logic its channel up to the partition's input pins. They sit 14.4 um
   above the metadata rows, where at least 14 um is required.
@@ -739,10 +793,14 @@ differences, and what they leave without a model check, are these.
 - Refusal and pins. The model samples the refusal at the MAC-line lookup and keeps a pending count per way. The
   RTL samples it at region match and records set and way in the entry. Both are equivalent at the ports.
 - Flush. The message model stops acceptance and starts the flush once every accepted request has been answered,
-  and ends it when the last write-back has been answered. The RTL stops the lookup, lets up to four requests
-  queue, starts once no MAC request is pinned, and ends when the last write-back has been passed to the
-  memory-controller link. A flush with requests queued in front of the lookup, or with write-backs still
-  outstanding when FLUSH_BUSY falls, is not model-checked.
+  and ends it when the last write-back has been answered. The RTL stops acceptance, starts once every accepted
+  request has passed its lookup and no MAC request is pinned, and ends when the last write-back has been passed
+  to the memory-controller link. A flush with write-backs still outstanding when FLUSH_BUSY falls is not
+  model-checked.
+- Miss retry and request order. The pipeline model has no retry queue and no reorder stage: a miss holds the
+  lookup, and verdicts are in request order. The retry of a first miss, the passing of younger requests on other
+  metadata lines and the reorder stage are checked by the bench alone, with the verdict-bound assertion in every
+  run.
 
 Limitations
 -----------
@@ -762,15 +820,17 @@ Limitations
 - Responses are in order, so a slow MAC request holds all later responses. The 16 entries bound how far the
   memory side can run ahead.
 - The throughput figures hold on metadata hits. A miss stalls the lookups behind it.
-- The six-edge verdict bound holds only for a request with no older request queued or in the lookup. Bursts of
-  requests in regions with both enables exceed it, because each takes two lookups.
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 8abd23b, the last change to ``rtl/``. The first routed runs of both levels called for
-no RTL change: the faults that they found were in the bench, the constraints and the flow. The outline is fixed
-with the freeze. At 53% by the plan's count (the standard-cell area of both levels and the SRAM area over
-the top's core) the die is 210.006 um wide and 272.16 um tall, with a core of 207.846 um by 270 um, and
-``kabru_mac`` is 114.804 um by 90.18 um. A later change to the design needs a reason from a report, a review or a
-failing test, and goes in as an ECO, with the RTL and the scripts of the frozen design left as they are.
+RTL freeze was declared at commit 8abd23b, and the outline was fixed with it. At 53% by the plan's count (the
+standard-cell area of both levels and the SRAM area over the top's core) the die is 210.006 um wide and 272.16 um
+tall, with a core of 207.846 um by 270 um, and ``kabru_mac`` is 114.804 um by 90.18 um. The locked limits hold
+both outlines as goals on the die area.
+
+A change after the freeze goes into the RTL and the scripts themselves, and it needs a reason from a report, a
+review or a failing test. The outline stays as it is. Only a change that is asked for as an ECO is made as a
+patch in ``eco/`` on the frozen database, with its own sign-off configuration. The changes made after the freeze
+are F1 to F3 of the design review: the verdict bound, the working key and the registered row select of the
+metadata cache.

@@ -98,6 +98,9 @@ module kabru_core
   logic                          write_quiet;
   logic                          disp_soon;
   logic                          result_hold;
+  logic                          lookup_open;
+  logic                          write_soon;
+  logic                          key_stale;
   logic                          q_valid;
   request_t                      q_req;
   logic                          q_take;
@@ -107,6 +110,20 @@ module kabru_core
   logic                          rsp_last;
   logic [1:0]                    rsp_status;
 
+  // ORDER NUMBERS
+  // Acceptance keeps room for the two requests that can still come after it closes.
+  logic [ORDER_BITS-1:0]         order_tail;
+  logic [ORDER_BITS-1:0]         order_count_next;
+  logic                          order_room;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      order_tail <= '0;
+    else if (q_take)
+      order_tail <= order_tail + 1'b1;
+  end
+
+  // SYSTEM-CACHE LINK
   kabru_sc_link u_sc_link (
     .clk           (clk),
     .rst           (rst),
@@ -139,6 +156,9 @@ module kabru_core
     .write_quiet   (write_quiet),
     .disp_soon     (disp_soon),
     .result_hold   (result_hold),
+    .lookup_open   (lookup_open & order_room),
+    .write_soon    (write_soon),
+    .key_stale     (key_stale),
     .q_valid       (q_valid),
     .q_req         (q_req),
     .q_take        (q_take),
@@ -215,6 +235,7 @@ module kabru_core
     q_slot.pay.status = status;
     q_slot.pay.tag_en = color_slot;
     q_slot.pay.mac_en = mac_slot;
+    q_slot.pay.order  = order_tail;
   end
 
   // CYCLES 2 TO 4: METADATA CACHE
@@ -265,6 +286,8 @@ module kabru_core
     .res_equal      (res_equal),
     .accept_open    (sc_req_ready),
     .result_hold    (result_hold),
+    .lookup_open    (lookup_open),
+    .write_soon     (write_soon),
     .meta_req_valid (meta_req_valid),
     .meta_req_write (meta_req_write),
     .meta_req_line  (meta_req_line),
@@ -320,36 +343,118 @@ module kabru_core
   logic                          partial;
   logic [1:0]                    issue_kind;
 
+  // Kept by line-buffer entry, because a retried MAC slot lets younger requests pass between the two
+  // slots of its request. A request with both slots always holds an entry.
+  logic [ENTRIES-1:0][1:0]       held_status_q;
+  logic [ENTRIES-1:0][3:0]       held_color_q;
+  logic [ENTRIES-1:0][1:0]       held_granule_q;
+
   always_ff @(posedge clk) begin
     if (v_valid & ~v_slot.last) begin
-      held_status  <= v_status;
-      held_color   <= v_color;
-      held_granule <= v_granule;
+      held_status_q[v_slot.pay.req.entry]  <= v_status;
+      held_color_q[v_slot.pay.req.entry]   <= v_color;
+      held_granule_q[v_slot.pay.req.entry] <= v_granule;
     end
+  end
+
+  assign held_status  = held_status_q[v_slot.pay.req.entry];
+  assign held_color   = held_color_q[v_slot.pay.req.entry];
+  assign held_granule = held_granule_q[v_slot.pay.req.entry];
+
+  logic [1:0]                    last_status;
+  logic [3:0]                    last_color;
+  logic [1:0]                    last_granule;
+  logic                          last_valid;
+
+  always_comb begin
+    last_status  = v_status;
+    last_color   = v_color;
+    last_granule = v_granule;
+    if ((v_slot.kind == SLOT_MAC) & v_slot.pay.tag_en & (held_status != RSP_OKAY)) begin
+      last_status  = held_status;
+      last_color   = held_color;
+      last_granule = held_granule;
+    end
+    if (abort & v_slot.pay.mac_en & (last_status == RSP_OKAY))
+      last_status = RSP_INTEGRITY_FAULT;
+  end
+
+  assign last_valid = v_valid & v_slot.last;
+
+  // REQUEST ORDER
+  // Verdicts of a retried slot and of the requests that passed it arrive out of order, so the last verdict
+  // of each request is put back in request order by its order number before it is acted on. A verdict in
+  // order passes in the same cycle.
+  typedef struct packed {
+    payload_t    pay;
+    logic [1:0]  status;
+    logic [3:0]  color;
+    logic [1:0]  granule;
+    logic [15:0] colors;
+  } verdict_t;
+
+  verdict_t                      order_slot [ORDERS];
+  logic [ORDERS-1:0]             order_valid;
+  logic [ORDER_BITS-1:0]         order_head;
+  logic                          order_direct;
+  logic                          order_pop;
+  logic                          order_mac;
+  verdict_t                      last_verdict;
+  verdict_t                      done_verdict;
+
+  assign last_verdict = '{pay: v_slot.pay, status: last_status, color: last_color, granule: last_granule,
+                          colors: v_colors};
+  assign order_direct = last_valid & (v_slot.pay.order == order_head);
+  assign order_pop    = order_valid[order_head];
+  assign done         = order_direct | order_pop;
+  assign done_verdict = order_pop ? order_slot[order_head] : last_verdict;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      order_head  <= '0;
+      order_valid <= '0;
+    end else begin
+      if (done)
+        order_head <= order_head + 1'b1;
+      if (order_pop)
+        order_valid[order_head] <= 1'b0;
+      if (last_valid & ~order_direct)
+        order_valid[v_slot.pay.order] <= 1'b1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < ORDERS; i++) begin
+      if (abort & order_slot[i].pay.mac_en) begin
+        order_slot[i].pay.mac_en <= 1'b0;
+        if (order_slot[i].status == RSP_OKAY)
+          order_slot[i].status <= RSP_INTEGRITY_FAULT;
+      end
+    end
+    if (last_valid & ~order_direct)
+      order_slot[v_slot.pay.order] <= last_verdict;
   end
 
   always_comb begin
-    final_status  = v_status;
-    final_color   = v_color;
-    final_granule = v_granule;
-    if ((v_slot.kind == SLOT_MAC) & v_slot.pay.tag_en & (held_status != RSP_OKAY)) begin
-      final_status  = held_status;
-      final_color   = held_color;
-      final_granule = held_granule;
-    end
-    if (abort & v_slot.pay.mac_en & (final_status == RSP_OKAY))
-      final_status = RSP_INTEGRITY_FAULT;
+    order_mac = 1'b0;
+    for (int i = 0; i < ORDERS; i++)
+      order_mac = order_mac | order_valid[i] & order_slot[i].pay.mac_en;
   end
 
-  assign done     = v_valid & v_slot.last;
+  assign order_count_next = order_tail + ORDER_BITS'(q_take) - order_head - ORDER_BITS'(done);
+  assign order_room       = (order_count_next <= ORDER_BITS'(ORDERS - 3));
+
+  assign final_status  = done_verdict.status;
+  assign final_color   = done_verdict.color;
+  assign final_granule = done_verdict.granule;
   assign final_ok = (final_status == RSP_OKAY);
-  assign is_read  = (v_slot.pay.req.opcode == OP_READ);
-  assign is_write = (v_slot.pay.req.opcode == OP_WRITE) | (v_slot.pay.req.opcode == OP_WRITE_TAG);
-  assign partial  = v_slot.pay.mac_en & is_write & ~v_slot.pay.req.full;
+  assign is_read  = (done_verdict.pay.req.opcode == OP_READ);
+  assign is_write = (done_verdict.pay.req.opcode == OP_WRITE) | (done_verdict.pay.req.opcode == OP_WRITE_TAG);
+  assign partial  = done_verdict.pay.mac_en & is_write & ~done_verdict.pay.req.full;
 
   always_comb begin
     if (is_read)
-      issue_kind = v_slot.pay.mac_en ? ISSUE_ENTRY : ISSUE_STREAM;
+      issue_kind = done_verdict.pay.mac_en ? ISSUE_ENTRY : ISSUE_STREAM;
     else
       issue_kind = partial ? ISSUE_MERGE : ISSUE_WRITE;
   end
@@ -359,8 +464,8 @@ module kabru_core
   logic                          record_stream;
 
   assign issue_push    = done & final_ok & (is_read | is_write);
-  assign dispatch_push = done & final_ok & v_slot.pay.mac_en;
-  assign record_stream = final_ok & is_read & ~v_slot.pay.mac_en;
+  assign dispatch_push = done & final_ok & done_verdict.pay.mac_en;
+  assign record_stream = final_ok & is_read & ~done_verdict.pay.mac_en;
 
   // LINE BUFFER
   logic [ENTRIES-1:0]            st_alloc;
@@ -452,12 +557,12 @@ module kabru_core
     .pending_ways       (pending_ways),
     .any_pending        (any_pending),
     .v_valid            (done),
-    .v_entry            (v_slot.pay.req.entry),
+    .v_entry            (done_verdict.pay.req.entry),
     .v_status           (final_status),
     .v_color            (final_color),
     .v_granule          (final_granule),
-    .v_colors           (v_colors),
-    .v_mac              (v_slot.pay.mac_en),
+    .v_colors           (done_verdict.colors),
+    .v_mac              (done_verdict.pay.mac_en),
     .v_issue            (issue_push),
     .v_issue_kind       (issue_kind),
     .v_partial          (partial),
@@ -541,7 +646,7 @@ module kabru_core
     .mc_rsp_data        (mc_rsp_data),
     .mc_rsp_last        (mc_rsp_last),
     .push_valid         (issue_push),
-    .push_entry         (v_slot.pay.req.entry),
+    .push_entry         (done_verdict.pay.req.entry),
     .queued             (issue_queued),
     .st_alloc           (st_alloc),
     .st_writer          (st_writer),
@@ -595,21 +700,41 @@ module kabru_core
     .stream_open        (stream_open)
   );
 
-  // MAC DISPATCH
+  // WORKING KEY
+  // The lanes take the key from a copy that follows the KEY registers only in cycles with no MAC request
+  // open, from the request queue to its line-buffer entry. A configuration reset alone or a KEY write
+  // therefore never changes the key of a MAC request in flight.
   logic                          dispatch_busy;
+  logic                          mac_active;
+  logic                          mac_open;
+  logic [255:0]                  key_work;
+
+  assign mac_active = pipe_mac | (v_valid & v_slot.pay.mac_en) | order_mac | (|st_mac) | dispatch_busy;
+  assign mac_open   = q_valid | mac_active;
+
+  always_ff @(posedge clk) begin
+    if (~mac_open)
+      key_work <= mac_key;
+  end
+
+  // Acceptance stays closed while the copy differs from the registers, so the copy is loaded once the
+  // open MAC requests are done, and every request accepted after that uses the new key.
+  assign key_stale = (key_work != mac_key);
+
+  // MAC DISPATCH
 
   kabru_mac_dispatch u_mac_dispatch (
     .clk               (clk),
     .rst               (rst),
     .push_valid        (dispatch_push),
-    .push_entry        (v_slot.pay.req.entry),
+    .push_entry        (done_verdict.pay.req.entry),
     .queued            (dispatch_queued),
     .st_data_ready     (st_data_ready),
     .st_opcode         (st_opcode),
     .st_set            (st_set),
     .st_way            (st_way),
     .entry_line        (entry_line),
-    .mac_key           (mac_key),
+    .mac_key           (key_work),
     .mac_abort         (abort),
     .disp_soon         (disp_soon),
     .disp_req          (disp_req),
@@ -638,7 +763,7 @@ module kabru_core
     .clk            (clk),
     .rst            (rst),
     .push_valid     (done),
-    .push_entry     (v_slot.pay.req.entry),
+    .push_entry     (done_verdict.pay.req.entry),
     .push_stream    (record_stream),
     .st_verdict     (st_verdict),
     .st_writer      (st_writer),
@@ -683,7 +808,7 @@ module kabru_core
     if (rst)
       mac_busy <= 1'b0;
     else
-      mac_busy <= pipe_mac | (v_valid & v_slot.pay.mac_en) | (|st_mac) | dispatch_busy;
+      mac_busy <= mac_active;
   end
 
 endmodule

@@ -5,6 +5,8 @@ package kabru_core_pkg;
   localparam int RECORDS = 32;       // response records in flight
   localparam int ROUTES  = 16;       // memory-controller requests awaiting their response
   localparam int PASSES  = 8;        // lane passes dispatched and not yet retired
+  localparam int ORDERS  = 8;        // requests between region match and their last verdict
+  localparam int ORDER_BITS = 3;
 
   // LOOKUP SLOT KINDS
   localparam logic [1:0] SLOT_NULL   = 2'd0;
@@ -40,6 +42,7 @@ package kabru_core_pkg;
     logic [1:0]  status;     // OKAY, ERROR or INTEGRITY_FAULT (refused) as decided at region match
     logic        tag_en;     // takes a color slot
     logic        mac_en;     // takes a MAC slot and a lane pass
+    logic [2:0]  order;      // request order number, modulo ORDERS
   } payload_t;
 
   typedef struct packed {

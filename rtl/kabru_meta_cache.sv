@@ -32,6 +32,8 @@ module kabru_meta_cache
   output logic                   res_equal,
   input  logic                   accept_open,     // sc_req_ready register: a request can be accepted now
   output logic                   result_hold,     // keep acceptance closed for a waiting result
+  output logic                   lookup_open,     // a request accepted at the next edge enters the lookup at once
+  output logic                   write_soon,      // a row write comes at the edge after next
 
   // METADATA MEMORY TRAFFIC
   output logic                   meta_req_valid,
@@ -114,7 +116,6 @@ module kabru_meta_cache
   logic                          r3_valid;
   slot_t                         r3;
   logic [2:0]                    r3_macro;
-  logic                          r3_bypass;
   logic                          r3_result;
   result_t                       r3_res;
   logic                          r4_valid_q;
@@ -178,6 +179,17 @@ module kabru_meta_cache
   assign res_bypass  = bypass_next_valid & (bypass_next_macro == res_macro) & (bypass_next_set == res.set);
   assign res_collide = r4_write & (r4_macro == res_macro) & ~res_bypass;
 
+  // MAC ABORT
+  function automatic payload_t aborted(payload_t pay, logic abort);
+    payload_t out;
+    out = pay;
+    if (abort & pay.mac_en) begin
+      out.status = RSP_INTEGRITY_FAULT;
+      out.mac_en = 1'b0;
+    end
+    return out;
+  endfunction
+
   // SLOT MOVEMENT
   logic                          lookup_block;
   logic                          r2_ready;
@@ -187,6 +199,20 @@ module kabru_meta_cache
   logic                          r2_adv;
   logic                          r2_expand;
   logic                          r2_load;
+  logic                          r2_stays;
+  logic                          r2_missed;
+  logic                          r2_retry;
+  logic                          r2_retried;    // the slot in cycle 1 has missed once
+  logic                          retry_take;
+
+  localparam int RETRY = 4;
+
+  slot_t                         retry_slot [RETRY];
+  logic [1:0]                    retry_head;
+  logic [1:0]                    retry_tail;
+  logic [2:0]                    retry_count;
+  logic [RETRY-1:0]              retry_valid;
+  logic                          retry_mac;
   logic                          inject;
   logic                          result_busy;
   logic                          miss;
@@ -195,7 +221,6 @@ module kabru_meta_cache
   logic                          fsm_access_ok;
   logic                          fill_write_ok;
   logic                          wb_active;
-  logic                          wb_beat;
 
   assign lookup_block = (state != IDLE);
   assign result_busy  = (r3_valid & r3_result) | (r4_valid_q & r4_result);
@@ -207,9 +232,59 @@ module kabru_meta_cache
                       & (state != FLUSH_SCAN) & (state != FLUSH_TAG) & (state != FLUSH_CLEAR)
                       & result_age[2] & (~res.commit | commit_ok);
   assign r2_expand    = r2_adv & r2.second;
-  assign r2_load      = (~r2_valid | r2_adv & ~r2.second) & ~lookup_block;
+  assign r2_load      = (~r2_valid | r2_adv & ~r2.second | r2_retry) & ~lookup_block;
+  assign r2_stays     = r2_valid & ~r2_adv & ~r2_retry;
   assign q_take       = r2_load & q_valid;
-  assign miss         = r2_valid & r2_tags_ok & r2_lookup & ~r2_hit & (state == IDLE);
+  assign retry_take   = r2_load & ~q_valid & (retry_count != 3'd0);
+  assign r2_missed    = r2_valid & r2_tags_ok & r2_lookup & ~r2_hit & (state == IDLE);
+  assign r2_retry     = r2_missed & ~r2_retried;
+  assign miss         = r2_missed & r2_retried;
+
+  // MISS RETRY
+  // A slot that misses for the first time goes to the back, behind the requests that were accepted before
+  // acceptance closed, and only its second miss starts the fill. A hit accepted in the two cycles before
+  // the miss is seen therefore keeps its six-edge verdict. Retried slots return in order once the request
+  // queue is empty, and acceptance stays closed until the last of them has left cycle 2.
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      retry_head  <= '0;
+      retry_tail  <= '0;
+      retry_count <= '0;
+    end else begin
+      if (r2_retry)
+        retry_tail <= retry_tail + 2'd1;
+      if (retry_take)
+        retry_head <= retry_head + 2'd1;
+      retry_count <= retry_count + {2'b0, r2_retry} - {2'b0, retry_take};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < RETRY; i++)
+      retry_slot[i].pay <= aborted(retry_slot[i].pay, mac_abort);
+    if (r2_retry) begin
+      retry_slot[retry_tail]     <= r2;
+      retry_slot[retry_tail].pay <= aborted(r2.pay, mac_abort);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      retry_valid <= '0;
+    else begin
+      if (retry_take)
+        retry_valid[retry_head] <= 1'b0;
+      if (r2_retry)
+        retry_valid[retry_tail] <= 1'b1;
+    end
+  end
+
+  always_comb begin
+    retry_mac = 1'b0;
+    for (int i = 0; i < RETRY; i++)
+      retry_mac = retry_mac | retry_valid[i] & retry_slot[i].pay.mac_en;
+  end
 
   // RESULT SLOT
   // A lane result never delays a lookup. It moves into cycle 3 at the end of the fourth cycle after it
@@ -246,6 +321,7 @@ module kabru_meta_cache
   logic [1:0]                    choice;
   logic                          choice_ok;
   logic                          drained;
+  logic                          flush_clear;
   logic                          scan_dirty;
   logic                          flush_tag_read;
   logic                          tag_lookup_read;
@@ -254,6 +330,10 @@ module kabru_meta_cache
   assign miss_tag   = r2.tag;
   assign victim_set = miss_set;
   assign drained    = ~(r3_valid & ~r3_result) & ~(r4_valid_q & ~r4_result);
+
+  // A flush stops the lookup only once every accepted request has passed cycle 2, so none of them waits
+  // through it, and no retried slot is left behind a pinned way.
+  assign flush_clear = ~accept_open & ~q_valid & ~r2_valid & (retry_count == 3'd0);
   assign scan_dirty = valid_q[scan[7:2]][scan[1:0]] & dirty_q[scan[7:2]][scan[1:0]];
   assign flush_tag_read  = (state == FLUSH_SCAN) & scan_dirty;
   assign tag_lookup_read = (state != FILL_TAG) & ~flush_tag_read;
@@ -296,7 +376,7 @@ module kabru_meta_cache
         IDLE: begin
           if (miss)
             state <= MISS_WAIT;
-          else if (flush_pending)
+          else if (flush_pending & flush_clear)
             state <= FLUSH_WAIT;
         end
         MISS_WAIT: begin
@@ -381,12 +461,19 @@ module kabru_meta_cache
     end
   end
 
+  // ACCEPTANCE
+  // A request accepted at the next edge must find the lookup free in its cycle 0, so acceptance closes
+  // while a slot stays in cycle 1, a second lookup follows, a slot is retried or waits for retry, or a
+  // fill, write-back or flush holds the lookup.
+  assign lookup_open = (state == IDLE) & ~flush_pending & ~r2_stays & ~r2_expand & ~r2_retry
+                     & ~(q_take & q_slot.second) & (retry_count == 3'd0);
+  assign write_soon  = r2_adv & (r2.kind == SLOT_COLOR) & r2.update | inject & res.commit;
+
   assign flush_busy = flush_pending;
 
   // METADATA MEMORY REQUESTS
   // A write-back beat takes its data through the row select of cycle 3, which no result uses meanwhile.
   logic [255:0]                  row;
-  logic [2:0]                    row_macro;
 
   assign meta_req_valid = (state == WB_BEAT0) | (state == WB_BEAT1) | (state == FILL_REQ);
   assign meta_req_write = (state != FILL_REQ);
@@ -399,15 +486,17 @@ module kabru_meta_cache
   logic                          r2_next_valid;
 
   always_comb begin
-    if (r2_valid & ~r2_adv)
+    if (r2_stays)
       next_set = r2.set;
     else if (r2_expand)
       next_set = r2.mac_set;
-    else
+    else if (q_valid)
       next_set = q_slot.set;
+    else
+      next_set = retry_slot[retry_head].set;
   end
 
-  assign r2_next_valid = (r2_valid & ~r2_adv) | r2_expand | q_take;
+  assign r2_next_valid = r2_stays | r2_expand | q_take | retry_take;
 
   always_comb begin
     tag_ce    = '0;
@@ -455,7 +544,6 @@ module kabru_meta_cache
   assign fill_write_ok = ~r4_write;
   assign fill_ready    = (state == FILL_WAIT) & fill_write_ok;
   assign wb_active     = (state == WB_READ) | (state == WB_BEAT0) | (state == WB_READ1) | (state == WB_BEAT1);
-  assign wb_beat       = (state == WB_BEAT0) | (state == WB_BEAT1);
 
   // DATA MACRO PORTS
   logic [255:0]                  write_bus;
@@ -491,47 +579,77 @@ module kabru_meta_cache
   // CYCLE 3 ROW SELECT AND UPDATE
   logic [15:0]                   field16;
   logic [63:0]                   field64;
-  logic [15:0]                   new16;
   logic [255:0]                  new_row;
   logic [1:0]                    r3_line_way;
 
-  assign row_macro   = wb_beat ? fsm_macro : r3_macro;
-  assign row         = (r3_bypass & ~wb_beat) ? bypass_row : data_rdata[row_macro];
+  // The row select comes from registers, one bit per data macro, loaded with the slot that enters cycle 3
+  // or the write-back beat that reads its row. The macros span the die, and a select decoded in this
+  // cycle reached them too late (signoff-clean-3). The rows are merged by pair first, inside the channel
+  // that each pair's pins face, and the four pair rows and the bypass row then.
+  logic [3:0][1:0]               row_select;
+  logic [7:0]                    row_select_next;
+  logic                          row_bypass;
+  logic                          row_bypass_next;
+  logic                          row_load;
+  logic [255:0]                  pair_row [4];
+
+  always_comb begin
+    row_select_next = '0;
+    row_bypass_next = 1'b0;
+    row_load        = 1'b1;
+    if ((state == WB_READ) & fsm_access_ok & ~result_busy | (state == WB_BEAT0) & ~meta_req_take)
+      row_select_next[{wb_way, 1'b0}] = 1'b1;
+    else if ((state == WB_READ1) & fsm_access_ok | (state == WB_BEAT1) & ~meta_req_take)
+      row_select_next[{wb_way, 1'b1}] = 1'b1;
+    else if (r2_adv) begin
+      row_select_next[r2_macro] = ~r2_bypass;
+      row_bypass_next           = r2_bypass;
+    end else if (inject) begin
+      row_select_next[res_macro] = ~res_bypass;
+      row_bypass_next            = res_bypass;
+    end else
+      row_load = 1'b0;
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      row_select <= '0;
+      row_bypass <= 1'b0;
+    end else if (row_load) begin
+      row_select <= row_select_next;
+      row_bypass <= row_bypass_next;
+    end
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair_row
+    assign pair_row[p] = data_rdata[2 * p] & {256{row_select[p][0]}}
+                       | data_rdata[2 * p + 1] & {256{row_select[p][1]}};
+  end
+
+  assign row = pair_row[0] | pair_row[1] | pair_row[2] | pair_row[3] | bypass_row & {256{row_bypass}};
+
   assign field16     = row[16 * r3.field +: 16];
   assign field64     = row[64 * r3_res.field +: 64];
   assign r3_set      = r3_result ? r3_res.set : r3.set;
   assign r3_line_way = r3_macro[2:1];
 
   always_comb begin
-    for (int g = 0; g < 4; g++) begin
-      logic [3:0] value;
-      value = (r3.pay.req.opcode == OP_TAG_WRITE) ? r3.pay.req.colors[4 * g +: 4] : r3.pay.req.ptr_tag;
-      new16[4 * g +: 4] = r3.pay.req.touched[g] ? value : field16[4 * g +: 4];
-    end
-    // Fields are replaced by constant position, because a part-select write at a variable offset
-    // comes out of Yosys as a partly out-of-range select that some simulators read as zero.
+    // Each touched granule is written from the request alone, so the merged row does not wait for
+    // the field select of the old row.
     new_row = row;
     for (int f = 0; f < 4; f++) begin
       if (r3_result & (r3_res.field == 2'(f)))
         new_row[64 * f +: 64] = r3_res.mac;
     end
     for (int f = 0; f < 16; f++) begin
-      if (~r3_result & (r3.field == 4'(f)))
-        new_row[16 * f +: 16] = new16;
+      for (int g = 0; g < 4; g++) begin
+        if (~r3_result & (r3.field == 4'(f)) & r3.pay.req.touched[g])
+          new_row[16 * f + 4 * g +: 4] = (r3.pay.req.opcode == OP_TAG_WRITE) ? r3.pay.req.colors[4 * g +: 4] : r3.pay.req.ptr_tag;
+      end
     end
   end
 
   // PIPELINE ADVANCE
-  function automatic payload_t aborted(payload_t pay, logic abort);
-    payload_t out;
-    out = pay;
-    if (abort & pay.mac_en) begin
-      out.status = RSP_INTEGRITY_FAULT;
-      out.mac_en = 1'b0;
-    end
-    return out;
-  endfunction
-
   always_ff @(posedge clk) begin
     if (rst) begin
       r2_valid   <= 1'b0;
@@ -559,25 +677,31 @@ module kabru_meta_cache
       r2.field  <= {2'b0, r2.pay.req.line[1:0]};
       r2.update <= 1'b0;
       r2.pay    <= aborted(r2.pay, mac_abort);
-    end else if (r2_valid & ~r2_adv) begin
+    end else if (r2_stays) begin
       r2.pay <= aborted(r2.pay, mac_abort);
     end else if (q_take) begin
       r2     <= q_slot;
       r2.pay <= aborted(q_slot.pay, mac_abort);
+    end else if (retry_take) begin
+      r2     <= retry_slot[retry_head];
+      r2.pay <= aborted(retry_slot[retry_head].pay, mac_abort);
     end
+
+    if (r2_expand | q_take)
+      r2_retried <= 1'b0;
+    else if (retry_take)
+      r2_retried <= 1'b1;
 
     if (r2_adv) begin
       r3        <= r2;
       r3.pay    <= aborted(r2.pay, mac_abort);
       r3.last   <= r2.last & ~r2.second;
       r3_macro  <= r2_macro;
-      r3_bypass <= r2_bypass;
       r3_result <= 1'b0;
     end else if (inject) begin
       r3.kind   <= SLOT_RESULT;
       r3_res    <= res;
       r3_macro  <= res_macro;
-      r3_bypass <= res_bypass;
       r3_result <= 1'b1;
     end
 
@@ -650,6 +774,6 @@ module kabru_meta_cache
   assign r4_colors = r4_field[15:0];
   assign res_done  = r4_valid_q & r4_result & ~mac_abort;
   assign res_equal = (r4_field == r4_res.mac);
-  assign pipe_mac  = r2_valid & r2.pay.mac_en | r3_valid & r3.pay.mac_en | r4_valid_q & r4.pay.mac_en;
+  assign pipe_mac  = r2_valid & r2.pay.mac_en | r3_valid & r3.pay.mac_en | r4_valid_q & r4.pay.mac_en | retry_mac;
 
 endmodule

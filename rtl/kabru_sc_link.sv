@@ -39,6 +39,9 @@ module kabru_sc_link
   output logic                   write_quiet,
   input  logic                   disp_soon,
   input  logic                   result_hold,
+  input  logic                   lookup_open,
+  input  logic                   write_soon,
+  input  logic                   key_stale,
 
   output logic                   q_valid,
   output request_t               q_req,
@@ -195,17 +198,25 @@ module kabru_sc_link
   // Ready is registered, so it leaves room for one more beat taken before it falls. A first beat taken at
   // this edge takes its entry at the next, so one free entry is enough only when no first beat comes now.
   // While a tag-only read is out, one more entry is left for its data, which must not wait behind the link.
+  // A request is taken only when the lookup can start it in its cycle 0, so the request queue holds only
+  // the request taken at the edge before ready falls.
+  // A request completed at this edge can wait once in cycle 1 for a row write at the edge after next,
+  // and a request taken at the edge after this one could then miss its six-edge verdict behind it.
   logic                          incoming;
+  logic                          incoming_last;
 
   assign alloc_reserve = ready_q & ~half_next;
   assign incoming      = sc_req_valid & alloc_reserve;
+  assign incoming_last = sc_req_valid & ready_q
+                       & (half_next | ~((sc_req_opcode == OP_WRITE) | (sc_req_opcode == OP_WRITE_TAG)));
 
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= 1'b0;
     else
       ready_q <= (alloc_two & ~(incoming & stream_open) | alloc_one & ~incoming & ~stream_open)
-               & (count_next <= 3'd2) & ~disp_soon & ~result_hold;
+               & (count_next == 3'd0) & lookup_open & ~(incoming_last & write_soon) & ~key_stale
+               & ~disp_soon & ~result_hold;
   end
 
   // RESPONSE REGISTERS
