@@ -152,20 +152,24 @@ check-floorplan-top: place-top
 		--partition-odb $(MAC_RESULTS)/2_floorplan.odb --config $(TOP_CONFIG) --bumps flow/kabru_mte/bumps.csv \
 		--chains $(TOP_RESULTS)/scan_chains.txt
 
-# Cells, macros and pins of the placed top, and the README's copy of the picture.
+# PICTURES
+# Each picture is drawn at 800 pixels high for doc/images and at 1600 beside the build.
+PYTHON_EXE ?= python3
+PICTURE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+	asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef \
+	fakeram7_64x256.lef fakeram7_64x28.lef) $(KABRU_MAC_VIEWS)/kabru_mac.lef
+
+# The placed top, with its cells coloured by unit.
 picture-top: place-top
 	KABRU_ODB=$(TOP_WORK)/placed.odb KABRU_DEF=$(TOP_WORK)/placed.def openroad -no_init -exit flow/kabru_mte/write_def.tcl
-	mkdir -p doc/images
-	klayout -b -r flow/kabru_mte/picture.py -rd layout=$(TOP_WORK)/placed.def -rd views=$(KABRU_MAC_VIEWS) \
-		-rd out=$(TOP_WORK)/placed.png -rd small=doc/images/kabru_mte_placed.png
+	$(PYTHON_EXE) flow/kabru_mte/picture.py placed --def $(TOP_WORK)/placed.def --lef $(PICTURE_LEFS) \
+		--png doc/images/kabru_mte_placed.png 800 --png $(TOP_WORK)/placed.png 1600
 
-# The routed top, with its signal wires, for the README.
+# The routed top, with its cells and the signal wires of M2 to M7, for the README.
 .PHONY: picture-top-final
 picture-top-final: $(TOP_STAMPS)/final.done
-	KABRU_ODB=$(TOP_RESULTS)/6_final.odb KABRU_DEF=$(TOP_WORK)/final.def openroad -no_init -exit flow/kabru_mte/write_def.tcl
-	mkdir -p doc/images
-	klayout -b -r flow/kabru_mte/picture.py -rd layout=$(TOP_WORK)/final.def -rd views=$(KABRU_MAC_VIEWS) -rd routed=1 \
-		-rd out=$(TOP_WORK)/final.png -rd small=doc/images/kabru_mte_routed.png
+	$(PYTHON_EXE) flow/kabru_mte/picture.py routed --def $(TOP_RESULTS)/6_final.def --lef $(PICTURE_LEFS) \
+		--png doc/images/kabru_mte_routed.png 800 --png $(TOP_WORK)/routed.png 1600
 
 # The check must pass on the macros as placed and fail on one flipped metadata macro.
 FLOORPLAN_CASE := tests/cases/floorplan_flipped_macro

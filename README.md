@@ -7,11 +7,14 @@ and are cached in a 16 KB metadata cache. The block is built in ASAP7 for 900 MH
 100 C), in two levels: the top `kabru_mte` on VDD, with 14 SRAM macros, and the hardened partition `kabru_mac`,
 six MAC lanes on the switched supply VDD_MAC.
 
-<img src="doc/images/kabru_mte_routed.png" width="300" alt="routed kabru_mte">
+<img src="doc/images/kabru_mte_routed.png" alt="routed kabru_mte">
 
 The picture is the routed top of run signoff-clean-3 (start 12, commit 12b85a3, drawn by the commands of
 `make picture-top-final`): `kabru_mac` at the north edge, the two line-buffer macros below it, the eight metadata
-data macros in two rows 8 um apart, and the stack of four tag macros.
+data macros in two rows 8 um apart, and the stack of four tag macros. The logic cells are grey, and the signal
+wires of M2 to M7 have one colour for each layer, without the supply grid. The placement, drawn by
+`make picture-top`, is in `doc/images/kabru_mte_placed.png` with every cell coloured by its unit. The netlist is
+flat, so a cell without a register's or macro's name takes the unit of the nearest one.
 
 ## Status
 
@@ -78,7 +81,8 @@ too.
 
 The project needs the `signoff` command of this machine (its sign-off: only SIGNOFF PASS is signed off),
 OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys (read_slang), Verilator, Icarus Verilog (the project's
-gate-level checks), KLayout (pictures), Python 3 and, for `make model` only, rumur from Debian.
+gate-level checks), Python 3, with KLayout's Python module and NumPy for the pictures (`PYTHON_EXE`, default
+`python3`), and, for `make model` only, rumur from Debian.
 
 | command | what it does |
 |---|---|
