@@ -592,8 +592,9 @@ Latency and rates
   high from the sixth edge after its acceptance. Under the bound above it is high no later than the eighth
   edge, with no older response pending.
 - With metadata hits and a memory controller that answers at full rate, the block sustains one tag-checked
-  line every 2 cycles (READ, WRITE or WRITE_TAG in a region with TAG_EN alone), for a memory read latency up to
-  about 32 cycles.
+  line every 2 cycles (READ or WRITE in a region with TAG_EN alone), for a memory read latency up to about 32
+  cycles. A request that updates colors (TAG_WRITE, WRITE_TAG) closes acceptance for a cycle behind it, so a
+  stream of them runs at about one line every 2.5 cycles.
 - With 6 lanes it sustains one MAC-protected line every 11 cycles for MAC reads, full-line MAC writes and
   partial MAC writes alike. Lane passes start on average once per 11 cycles, and two starts can come as close
   as 3 cycles apart.

@@ -43,8 +43,11 @@ global_connect
 puts "Clock port buffered: [llength $port_loads] loads moved to clock_port_buffered"
 
 # SRAM CLOCK PINS
-# Each SRAM joins the leaf net of the register nearest to its clock pin that
-# belongs to the same tree, so it is clocked with the logic around it.
+# Each SRAM is clocked beside the register nearest to its clock pin on the same tree, so it is
+# clocked with the logic around it. An SRAM's clock pin loads as much as 40 registers, and the tree
+# builder sized the leaf nets for registers alone: two SRAMs on one leaf net gave 61.7 ps of clock
+# slew at TT against the specification's 60 ps (signoff-clean-3). Each SRAM therefore gets a buffer
+# of its own at that register, fed by the net that feeds the register's leaf buffer.
 set sinks {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -56,6 +59,7 @@ foreach inst [$block getInsts] {
   lappend sinks [list $x $y $net [[tree_root $net] getName]]
 }
 
+set sram_count 0
 foreach entry $::kabru_sram_clocks {
   lassign $entry inst root_name
   set root [[tree_root [$block findNet $root_name]] getName]
@@ -68,17 +72,34 @@ foreach entry $::kabru_sram_clocks {
     if {$sink_root ne $root} continue
     set distance [expr {abs($sink_x - $x) + abs($sink_y - $y)}]
     if {$best eq "" || $distance < $best_distance} {
-      set best $net
+      set best $sink
       set best_distance $distance
     }
   }
   if {$best eq ""} {
     utl::error FLW 932 "post_cts: no register on the tree of $root_name for [$inst getName]"
   }
-  $iterm connect $best
-  puts [format "SRAM clock %s on %s, %.1f um from its register" [$inst getName] [$best getName] \
-    [ord::dbu_to_microns $best_distance]]
+  lassign $best sink_x sink_y net
+
+  set leaf_buffer ""
+  foreach leaf_iterm [$net getITerms] {
+    if {[$leaf_iterm isOutputSignal]} { set leaf_buffer [$leaf_iterm getInst] }
+  }
+  if {$leaf_buffer eq "" || ![string match BUF* [[$leaf_buffer getMaster] getName]]} {
+    utl::error FLW 937 "post_cts: [$net getName] is not driven by a clock buffer"
+  }
+  set buffer [odb::dbInst_create $block [$leaf_buffer getMaster] sram_clock_buffer_[incr sram_count]]
+  set buffer_net [odb::dbNet_create $block sram_clock_$sram_count]
+  $buffer_net setSigType CLOCK
+  [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
+  [$buffer findITerm Y] connect $buffer_net
+  $iterm connect $buffer_net
+  $buffer setLocation $sink_x $sink_y
+  $buffer setPlacementStatus PLACED
+  puts [format "SRAM clock %s on %s beside %s, %.1f um from its register" [$inst getName] [$buffer getName] \
+    [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
+global_connect
 
 # PARTITION CLOCK PIN
 # The partition's registers must be clocked with the top's, so its clock pin is reached earlier by
@@ -151,11 +172,28 @@ proc hang_early {sinks root_name target buffer_name {probe ""}} {
   set buffer_net [odb::dbNet_create $block ${buffer_name}_out]
   $buffer_net setSigType CLOCK
   [$buffer findITerm A] connect $root
-  [$buffer findITerm Y] connect $buffer_net
   set x [expr {max([$port_pin xMin], [$core xMin]) + [ord::microns_to_dbu 2.0]}]
   set y [expr {([$port_pin yMin] + [$port_pin yMax]) / 2}]
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
+
+  # The port buffer reached the lane clock gate over 147 um, and the gate's clock pin saw 108 ps of
+  # slew at the slow corner. A repeater halfway along a wire over 100 um brought it to 38 ps, and
+  # the partition's pin came 3 ps later, still ahead of its target.
+  set repeater ""
+  set repeater_net ""
+  if {abs($sink_x - $x) + abs($sink_y - $y) > [ord::microns_to_dbu 100.0]} {
+    set repeater [odb::dbInst_create $block [$buffer getMaster] ${buffer_name}_repeater]
+    set repeater_net [odb::dbNet_create $block ${buffer_name}_half]
+    $repeater_net setSigType CLOCK
+    [$buffer findITerm Y] connect $repeater_net
+    [$repeater findITerm A] connect $repeater_net
+    [$repeater findITerm Y] connect $buffer_net
+    $repeater setLocation [expr {($x + $sink_x) / 2}] [expr {($y + $sink_y) / 2}]
+    $repeater setPlacementStatus PLACED
+  } else {
+    [$buffer findITerm Y] connect $buffer_net
+  }
   global_connect
   lappend candidates [list -1 $buffer_net]
 
@@ -195,6 +233,10 @@ proc hang_early {sinks root_name target buffer_name {probe ""}} {
   if {$best ne $buffer_net} {
     odb::dbInst_destroy $buffer
     odb::dbNet_destroy $buffer_net
+    if {$repeater ne ""} {
+      odb::dbInst_destroy $repeater
+      odb::dbNet_destroy $repeater_net
+    }
   }
   estimate_parasitics -placement
   return [list [$best getName] $best_arrival]
