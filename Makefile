@@ -267,4 +267,4 @@ bench:
 # Each signoff run writes to a folder of its own, since a run empties its folder first. Two jobs
 # run at a time, so the benches and the partition's early check run beside the top's flow.
 ci:
-	$(MAKE) --no-print-directory -j2 ci-bench-top ci-bench-mac ci-early-mac ci-check-floorplan ci-early-top
+	$(MAKE) --no-print-directory -j2 ci-bench-top ci-bench-mac ci-check-bench ci-early-mac ci-check-floorplan ci-early-top

@@ -80,7 +80,8 @@
       "+test=random",
       "+test=random +seed=7 +stress=1",
       "+test=modes",
-      "+test=murphi"
+      "+test=murphi",
+      "+test=verdict"
     ]
   },
   "spec": "doc/spec.rst",

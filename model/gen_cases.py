@@ -78,6 +78,7 @@ class Script:
         self.flush_open = False
         self.registers_open = False
         self.traffic_open = False
+        self.mac_open = False
         self.key = [self.rng.getrandbits(32) for _ in range(8)]
 
     def emit(self, *fields):
@@ -86,6 +87,8 @@ class Script:
             self.registers_open = False
         if fields[0] in ("drain", "reset", "check", "scan"):
             self.traffic_open = False
+        if fields[0] in ("drain", "check", "scan") or fields[0] == "reset" and fields[1] != 2:
+            self.mac_open = False
 
     def models(self):
         return [self.model] + ([self.alt] if self.alt else [])
@@ -108,8 +111,6 @@ class Script:
     def fill(self, addresses, colors=None, corrupt=()):
         """Image lines with random data, their colors and matching MACs."""
         m = self.model
-        saved = list(m.key)
-        m.key = list(self.key)
         staged = {}
         for a in addresses:
             staged[a] = self.random_line()
@@ -122,10 +123,9 @@ class Script:
                     color = colors(a, g) if colors else self.rng.randrange(16)
                     m.set_color(region, a, g, color)
             if region.mac_en:
-                m.seal(region, a)
+                m.seal(region, a, self.key)
                 if a in corrupt:
                     m.set_mac(region, a, m.stored_mac(region, a) ^ 1)
-        m.key = saved
         meta = set()
         for a in addresses:
             region = self.region_for(a)
@@ -264,13 +264,24 @@ class Script:
                 self.alt.powered = False
 
     # SYSTEM-CACHE REQUESTS
+    def accept(self, opcode, address):
+        """The request is taken: it gets the key of the last moment with no MAC request open."""
+        if self.registers_open:
+            self.sync()
+        self.traffic_open = True
+        if not self.mac_open:
+            for m in self.models():
+                m.load_key()
+        if opcode in (READ, WRITE, WRITE_TAG):
+            for m in self.models():
+                region = m.region_of(address)
+                self.mac_open |= region is not None and region.mac_en
+
     def q(self, opcode, address, tag, data=bytes(64), strobes=FULL, race=False, verdict=False, fork=False,
           alone=False):
         """One request and its expected response; race marks a MAC request that may be refused."""
         data = bytes(data)
-        if self.registers_open:
-            self.sync()
-        self.traffic_open = True
+        self.accept(opcode, address)
         if opcode not in km.TWO_BEAT_OPCODES:
             strobes &= (1 << 32) - 1
             if opcode == TAG_WRITE:
@@ -333,9 +344,7 @@ class Script:
     def q_chain(self, opcode, address, tag, other, chain, data=bytes(64), strobes=FULL):
         """A request that sees either the model's registers or those of `other`. Along a chain the outcome switches
         to `other` at most once, so every request depends on the last one whose outcomes differ."""
-        if self.registers_open:
-            self.sync()
-        self.traffic_open = True
+        self.accept(opcode, address)
         if opcode not in km.TWO_BEAT_OPCODES:
             strobes &= (1 << 32) - 1
         status, rdata = self.model.request(opcode, address, tag, data, strobes)
@@ -859,6 +868,48 @@ def run_resets():
         s.q(READ, maced[k], 0)
         s.drain()
 
+    # rst_cfg_n alone clears the key, MAC_ON and the regions while MAC requests are open. Memory responses are
+    # held, so the reads wait for their data and the partial writes for their old lines, and every lane pass in
+    # verdict order waits behind them. Each request finishes under the key that it was accepted with, and once
+    # the registers are restored every line reads back OKAY. With the cleared key a partial write would commit
+    # a MAC that no longer matches its line.
+    opened_mac = pool(1, 8, start=0x40000)
+    opened_both = pool(2, 4, start=0x40000)
+    s.fill(opened_mac + opened_both, colors=lambda a, g: (a >> 6) & 0xF)
+    s.settings(sc=(0, 100), mc=(100, 100, 8, 8), axi=0, pmic=(6, 6, 0, 0))
+    for order in ("reads first", "full writes first"):
+        s.label(f"rst_cfg_n alone with MAC reads, full and partial MAC writes open, {order}")
+        for a in opened_mac + opened_both:
+            tag = s.good_tag(a)
+            s.q(READ, a, 0 if tag is None else tag)
+        s.drain()
+        s.emit("mchold", 1)
+        kinds = ["read", "full", "partial"] * 4
+        if order != "reads first":
+            kinds = sorted(kinds, key=["full", "partial", "read"].index)
+        for a, kind in zip(opened_mac + opened_both, kinds):
+            strobes = FULL if kind != "partial" else strobe_class(s.rng, "random")
+            tag = s.good_tag(a, strobes, READ if kind == "read" else WRITE)
+            tag = 0 if tag is None else tag
+            if kind == "read":
+                s.q(READ, a, tag)
+            else:
+                s.q(WRITE, a, tag, s.random_line(), strobes)
+        # All are past their region match by then, and with full writes first those are in their lane passes.
+        s.wait(70)
+        s.reset(2)
+        s.emit("mchold", 0)
+        s.drain()
+        s.until(km.REG_PWR_STATUS, PWR_POWERED | PWR_STATE_MASK, 0)
+        s.program()
+        s.power_on()
+        for a in opened_mac + opened_both:
+            tag = s.good_tag(a)
+            s.q(READ, a, 0 if tag is None else tag)
+        s.drain()
+        s.r(km.REG_SYND_STATUS)
+    s.label("")
+
     s.memcheck()
     return s
 
@@ -1343,6 +1394,37 @@ def run_faults():
     s.drain()
     s.clear_syndrome()
 
+    # A KEY write while MAC reads wait for their memory data reaches none of the reads accepted before they are
+    # all answered, and every read after that.
+    s.label("KEY written while MAC reads wait for their memory data")
+    for a in maced[8:16]:
+        s.q(READ, a, 0)
+    s.drain()
+    s.clear_syndrome()
+    s.emit("mchold", 1)
+    for a in maced[8:12]:
+        s.q(READ, a, 0)
+    s.wait(30)
+    s.w(km.REG_KEY + 12, s.key[3] ^ 0x00FF00FF, background=True)
+    s.sync()
+    for a in maced[12:16]:
+        s.q(READ, a, 0)
+    s.wait(30)
+    s.emit("mchold", 0)
+    s.drain()
+    s.check_syndrome()
+    for a in maced[8:16]:
+        s.q(READ, a, 0)
+    s.drain()
+    s.check_syndrome()
+    s.clear_syndrome()
+    s.w(km.REG_KEY + 12, s.key[3])
+    for a in maced[8:16]:
+        s.q(READ, a, 0)
+    s.drain()
+    s.check_syndrome()
+    s.label("")
+
     # writes with every strobe clear leave memory unchanged
     for a in (plain[5], tagged[14], deep[6]):
         s.q(WRITE, a, 0xF, s.random_line(), 0)
@@ -1659,6 +1741,145 @@ def run_modes():
     return s
 
 
+def run_verdict():
+    s = Script("verdict", "verdict bound on metadata hits behind every kind of older request", 21)
+    both = pool(2, 32)
+    hot = pool(0, 16, start=0x4000) + pool(3, 16, start=0x40000)
+    # color lines of region 0 in set 50, eight for four ways, so each of them misses in turn
+    rotating = colliding(0, 50, 8, "color")
+    # color lines of region 0 in sets 10 to 17, all in beat 0 of their color line
+    rows = [lineaddr(0, (meta_set << 11) + 0x40 * (meta_set % 16)) for meta_set in range(10, 18)]
+    maced = pool(1, 16, start=0x8000)
+    s.settings(sc=(0, 100), mc=(100, 100, 12, 12), axi=0)
+    s.fill(both + hot + rotating + rows + maced, colors=lambda a, g: (a >> 6) & 0xF)
+    begin(s)
+    # one miss at a time, so that the first misses of the run meet no other request
+    seen = set()
+    for a in both + hot + maced:
+        region = s.model.region_of(a)
+        metadata = (region.color_line(a) if region.tag_en else None, region.mac_line(a) if region.mac_en else None)
+        if metadata not in seen:
+            seen.add(metadata)
+            warm(s, [a])
+
+    def hit(kind=None):
+        """A request on a cached color line of a region with TAG_EN alone."""
+        a = s.rng.choice(hot)
+        kind = s.rng.randrange(6) if kind is None else kind
+        colors = s.model.colors(s.model.region_of(a), a)
+        if kind == 0:
+            return s.q(TAG_READ, a, 0, verdict=True)
+        if kind == 1:
+            return s.q(TAG_WRITE, a, 0, colors_of(s.rng.randrange(16)), s.rng.randrange(1, 16), verdict=True)
+        if kind == 2:
+            return s.q(READ, a, colors[0] ^ (1 + s.rng.randrange(15)), verdict=True)
+        if kind == 3:
+            return s.q(READ, a, s.good_tag(a) if s.good_tag(a) is not None else 0)
+        strobes = strobe_class(s.rng, s.rng.choice(["full", "random", "granule"]))
+        tag = s.good_tag(a, strobes, WRITE)
+        return s.q(WRITE if kind == 4 else WRITE_TAG, a, s.rng.randrange(16) if tag is None else tag,
+                   s.random_line(), strobes)
+
+    def both_enabled(write):
+        a = s.rng.choice(both)
+        if not write:
+            tag = s.good_tag(a)
+            return s.q(READ, a, s.rng.randrange(16) if tag is None or s.rng.random() < 0.1 else tag)
+        strobes = strobe_class(s.rng, s.rng.choice(["full", "random"]))
+        tag = s.good_tag(a, strobes, WRITE)
+        return s.q(s.rng.choice([WRITE, WRITE, WRITE_TAG]), a, s.rng.randrange(16) if tag is None else tag,
+                   s.random_line(), strobes)
+
+    s.label("read bursts and write bursts in a region with both enables, hits between them")
+    for write in (False, True, False, True):
+        for _ in range(24):
+            both_enabled(write)
+        for _ in range(4):
+            both_enabled(write)
+            hit()
+        s.drain()
+    for _ in range(48):
+        if s.rng.random() < 0.5:
+            both_enabled(s.rng.random() < 0.5)
+        else:
+            hit()
+    s.drain()
+
+    s.label("hits right behind a miss and during its fill, the victims dirty or clean")
+    for memory_latency in (12, 40):
+        s.settings(sc=(0, 100), mc=(100, 100, memory_latency, memory_latency), axi=0)
+        for i in range(16):
+            a = rotating[i % 8]
+            if i % 2:
+                s.q(TAG_WRITE, a, 0, colors_of((a >> 6) & 0xF), 0xF)
+            else:
+                s.q(TAG_READ, a, 0)
+            for _ in range(1 + i % 5):
+                hit(i % 3)
+            if i % 4 == 3:
+                # two misses back to back, then hits behind both
+                s.q(TAG_READ, rotating[(i + 3) % 8], 0)
+                s.q(TAG_READ, rotating[(i + 5) % 8], 0)
+                for _ in range(4):
+                    hit()
+            s.drain()
+        s.drain()
+    s.settings(sc=(0, 100), mc=(100, 100, 12, 12), axi=0)
+
+    # After a flush every line is invalid, so each color line of rows takes way 0 of its set: one data macro.
+    s.label("hits behind a row-write wait, tag writes to rows of one data macro")
+    s.flush()
+    warm(s, rows + both + hot)
+    for rep in range(6):
+        order = list(range(8))
+        s.rng.shuffle(order)
+        for i in order:
+            a = rows[i]
+            b = rows[(i + 1 + rep) % 8]
+            s.q(TAG_WRITE, a, 0, colors_of((a >> 6) & 0xF), 0xF)
+            s.q(TAG_READ, b, 0, verdict=True)
+            tag = s.good_tag(b)
+            s.q(READ, b, tag if rep % 2 else tag ^ 1, verdict=rep % 2 == 0)
+            s.q(WRITE_TAG, a ^ 0x40 if rep % 3 else a, (a >> 6) & 0xF, s.random_line(), 0xFFFF << (16 * (rep % 4)))
+            s.q(TAG_READ, rows[(i + 4) % 8], 0, verdict=True)
+        for _ in range(6):
+            both_enabled(rep % 2 == 1)
+            a, b = s.rng.sample(rows, 2)
+            s.q(TAG_WRITE, a, 0, colors_of((a >> 6) & 0xF), 0xF)
+            s.q(READ, b, s.good_tag(b))
+        s.drain()
+
+    s.label("mixed: both enables, misses, row writes, MAC writes and a flush")
+    for rep in range(4):
+        for step in range(60):
+            kind = s.rng.randrange(10)
+            if kind < 3:
+                both_enabled(s.rng.random() < 0.4)
+            elif kind < 6:
+                hit()
+            elif kind < 7:
+                a = s.rng.choice(rotating)
+                s.q(TAG_READ, a, 0)
+            elif kind < 8:
+                a = s.rng.choice(rows)
+                s.q(TAG_WRITE, a, 0, colors_of((a >> 6) & 0xF), 0xF)
+            else:
+                a = s.rng.choice(maced)
+                s.q(WRITE, a, 0, s.random_line(), strobe_class(s.rng, s.rng.choice(["full", "random"])))
+            if rep == 2 and step == 30:
+                s.w(km.REG_CACHE_CTRL, 1, background=True)
+                s.flush_open = True
+        s.until(km.REG_CACHE_CTRL, 1, 0, 2000, background=True)
+        s.sync()
+        s.flush_open = False
+        s.drain()
+    s.label("")
+    s.check_syndrome()
+    s.clear_syndrome()
+    s.memcheck()
+    return s
+
+
 # MURPHI COUNTEREXAMPLES
 # Region setup and line names of the counterexample list in the Murphi model notes. Every metadata line of L0 to L6
 # and the MAC lines of N1 to N4 fall in metadata set 0.
@@ -1873,7 +2094,7 @@ def run_murphi():
 
 
 RUNS = [run_workload, run_tag, run_mac, run_resets, run_power, run_faults, run_hazards, run_random, run_modes,
-        run_murphi]
+        run_murphi, run_verdict]
 
 
 def main():

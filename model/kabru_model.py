@@ -182,6 +182,13 @@ class Model:
     def reset_clk_domain(self):
         self.syndrome = Syndrome()
         self.powered = False
+        self.load_key()
+
+    # The lanes hash with a working copy of the key, which follows the KEY registers only while no MAC request
+    # is open. A request therefore keeps the key of the last such moment before its acceptance, through KEY
+    # writes and a configuration reset alike. The caller says when no MAC request is open.
+    def load_key(self):
+        self.working_key = list(self.key)
 
     def fork(self):
         return copy.deepcopy(self)
@@ -315,9 +322,10 @@ class Model:
         line[8 * slot:8 * slot + 8] = value.to_bytes(8, "little")
         self.store(ml, line)
 
-    def seal(self, region, address):
+    def seal(self, region, address, key=None):
         """Store the MAC that matches the line now in memory."""
-        self.set_mac(region, address, mac(self.key, address, self.line(address)))
+        key = self.working_key if key is None else key
+        self.set_mac(region, address, mac(key, address, self.line(address)))
 
     # REQUESTS
     def request(self, opcode, address, pointer_tag, data=bytes(64), strobes=0):
@@ -352,7 +360,7 @@ class Model:
             return INTEGRITY_FAULT, zero
         if opcode == READ:
             line = self.line(address)
-            if mac_en and mac(self.key, address, line) != self.stored_mac(region, address):
+            if mac_en and mac(self.working_key, address, line) != self.stored_mac(region, address):
                 self.syndrome.record(INTEGRITY_FAULT, address, pointer_tag, 0, 0, opcode)
                 return INTEGRITY_FAULT, zero
             return OKAY, line

@@ -14,16 +14,13 @@ module kabru_mte_tb;
   // A request whose color lookup hits has its verdict registered by the sixth edge after acceptance. When it
   // needs no memory access, one edge more puts it in the response queue and one more in the sc_rsp pin
   // register, so with no older response pending and sc_rsp_ready high its valid is up in the cycle after the
-  // eighth edge and is sampled by the ninth.
+  // eighth edge and is sampled by the ninth. Behind an older response the pins bound nothing but the order, so
+  // the verdict bound itself is asserted inside the design, by the checker in tb/bound/.
   localparam int VERDICT_BOUND = 9;
 
   // With nothing older in the block the response is high from the sixth edge, so it is sampled at the seventh,
   // and no request's response comes earlier.
   localparam int VERDICT_ALONE = 7;
-
-  // Behind an older response that leaves later than that, the verdict is long registered and the response waits
-  // only for the pin, so it is offered no later than the second edge after the older one has left.
-  localparam int FOLLOW_BOUND = 2;
 
   // CLOCK
   real    period_ns = 1.111;
@@ -178,6 +175,16 @@ module kabru_mte_tb;
     total = errors + u_mc.faults + u_axi.faults;
     $display("%0d PWR_STATUS reads checked against the pins, %0d acknowledge timeouts timed", status_checked,
              timeouts_checked);
+    begin
+      string counts;
+      counts = "";
+      foreach (probe_latency[i])
+        if (probe_latency[i] != 0)
+          counts = {counts, $sformatf(" %0d:%0d", i, probe_latency[i])};
+      $display("timed responses with no older response pending, first seen valid N edges after acceptance, N:count%s",
+               counts.len() > 0 ? counts : " none");
+      $display("timed responses behind an older response, which the pins do not bound: %0d", probes_behind);
+    end
     if (total == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -273,25 +280,19 @@ module kabru_mte_tb;
                          want.opcode, want.addr, got.data, data));
       end
       if ((want.flags & FLAG_VERDICT) != 0) begin
-        longint start;
-        start = u_sc.accept_first[got.seq];
-        if (got.previous_done > start && got.first_valid - start > VERDICT_BOUND
-            && got.first_valid - got.previous_done > FOLLOW_BOUND)
-          fail($sformatf("request %0d (opcode %0d, %h) on a metadata hit offered its response %0d edges after acceptance and %0d after the older response left, bounds %0d and %0d",
-                         want.seq, want.opcode, want.addr, got.first_valid - start, got.first_valid - got.previous_done,
-                         VERDICT_BOUND, FOLLOW_BOUND));
-        else if (got.previous_done > start)
-          $display("verdict: request %0d offered %0d edges after acceptance, %0d after the older response left",
-                   want.seq, got.first_valid - start, got.first_valid - got.previous_done);
-        else if (got.first_valid - start > VERDICT_BOUND)
-          fail($sformatf("request %0d (opcode %0d, %h) on a metadata hit offered its response %0d edges after acceptance, bound %0d",
-                         want.seq, want.opcode, want.addr, got.first_valid - start, VERDICT_BOUND));
-        else if (got.first_valid - start < VERDICT_ALONE
-                 || (want.flags & FLAG_ALONE) != 0 && got.first_valid - start != VERDICT_ALONE)
-          fail($sformatf("request %0d (opcode %0d, %h) on a metadata hit with nothing older in the block offered its response %0d edges after acceptance, expected %0d",
-                         want.seq, want.opcode, want.addr, got.first_valid - start, VERDICT_ALONE));
-        else
-          $display("verdict: request %0d offered %0d edges after acceptance", want.seq, got.first_valid - start);
+        longint latency;
+        latency = got.first_valid - u_sc.accept_first[got.seq];
+        if (got.previous_done > u_sc.accept_first[got.seq]) begin
+          probes_behind++;
+        end else begin
+          probe_latency[latency > 15 ? 15 : latency]++;
+          if (latency > VERDICT_BOUND)
+            fail($sformatf("request %0d (opcode %0d, %h) on a metadata hit with no older response pending offered its response %0d edges after acceptance, bound %0d",
+                           want.seq, want.opcode, want.addr, latency, VERDICT_BOUND));
+          else if (latency < VERDICT_ALONE || (want.flags & FLAG_ALONE) != 0 && latency != VERDICT_ALONE)
+            fail($sformatf("request %0d (opcode %0d, %h) on a metadata hit with nothing older in the block offered its response %0d edges after acceptance, expected %0d",
+                           want.seq, want.opcode, want.addr, latency, VERDICT_ALONE));
+        end
       end
     end
     while (u_axi.results.size() > 0) begin
@@ -365,6 +366,8 @@ module kabru_mte_tb;
   endfunction
 
   int request_tags [int];
+  int probe_latency [16];     // timed responses by the edge, after acceptance, at which valid is first seen
+  int probes_behind = 0;      // timed requests behind an older response, which the pins do not bound
 
   function automatic int tag_of(int seq);
     if (request_tags.exists(seq))
@@ -400,6 +403,9 @@ module kabru_mte_tb;
 
   wire [48:0] cfg_outputs = {cfg_awready, cfg_wready, cfg_bvalid, cfg_bresp, cfg_arready, cfg_rvalid, cfg_rdata,
                              cfg_rresp, cfg_irq, 7'h00};
+  wire [64:0] master_outputs = {cfg_awvalid, cfg_awaddr, cfg_wvalid, cfg_wdata, cfg_wstrb, cfg_bready, cfg_arvalid,
+                                cfg_araddr, cfg_rready};
+  logic [64:0] last_master_outputs;
 
   always @(posedge clk) begin
     if (armed) begin
@@ -482,6 +488,11 @@ module kabru_mte_tb;
         fail($sformatf("AXI4-Lite outputs changed on a clk edge that is not a cfg_clk edge (%h -> %h)",
                        last_cfg_outputs, cfg_outputs));
 
+      // The master changes its own outputs only at those edges too, through resets as well.
+      if (phase_armed && !scan_mode && !last_phase && master_outputs !== last_master_outputs)
+        fail($sformatf("AXI4-Lite master changed its outputs at an edge that ends a cycle with cfg_phase low (%h -> %h)",
+                       last_master_outputs, master_outputs));
+
       // R3: the PMIC request rises only while the acknowledge is low
       if (pwr_mac_req && !last_req && pwr_mac_ack && !scan_mode && !last_scan_mode)
         fail("pwr_mac_req rose while pwr_mac_ack was still high");
@@ -511,6 +522,7 @@ module kabru_mte_tb;
     last_mc_req = {mc_req_valid, mc_req_write, mc_req_addr, mc_req_data, mc_req_strb, mc_req_last};
     last_phase = cfg_phase;
     last_cfg_outputs = cfg_outputs;
+    last_master_outputs = master_outputs;
     last_rst_n = rst_n;
     last_rst_cfg_n = rst_cfg_n;
     last_req = pwr_mac_req;

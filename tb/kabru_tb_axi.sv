@@ -53,6 +53,7 @@ module kabru_tb_axi
   longint     cfg_edge = 0;      // cfg_clk edges seen
   longint     handshake_edge;    // edge of the later of the AW and W transfers
   bit         b_seen;
+  bit         dropping = 0;      // offers held through a reset, still to be withdrawn
 
   function automatic bit busy();
     return state != IDLE || queue.size() > 0;
@@ -62,12 +63,11 @@ module kabru_tb_axi
     return (state != IDLE && current.kind == WRITE) || (queue.size() > 0 && queue[0].kind == WRITE);
   endfunction
 
+  // Called as the reset pin rises, between two edges, so the held offers end at the next cfg_clk edge.
   function automatic void flush();
     queue.delete();
     state = IDLE;
-    cfg_awvalid = 1'b0;
-    cfg_wvalid = 1'b0;
-    cfg_arvalid = 1'b0;
+    dropping = 1;
   endfunction
 
   function automatic void complain(string text);
@@ -94,6 +94,9 @@ module kabru_tb_axi
       cfg_araddr  <= 12'($urandom);
       cfg_bready  <= 1'($urandom);
       cfg_rready  <= 1'($urandom);
+    end else if (!cfg_phase) begin
+      // The master samples the slave and changes its own outputs only at cfg_clk edges, which end the cycles
+      // with cfg_phase high.
     end else if (hold) begin
       // Offer every channel through the reset; no handshake may complete. Most held writes go to clk-domain
       // registers with write-one actions (syndrome clear, flush, power fault clear), because their effect outlives
@@ -118,16 +121,21 @@ module kabru_tb_axi
       end
       cfg_bready <= 1'b1;
       cfg_rready <= 1'b1;
+    end else if (dropping) begin
+      cfg_edge++;
+      cfg_awvalid <= 1'b0;
+      cfg_wvalid  <= 1'b0;
+      cfg_arvalid <= 1'b0;
+      dropping = 0;
     end else begin
-      if (cfg_phase)
-        cfg_edge++;
+      cfg_edge++;
 
       // the slave takes one write and one read at a time
-      if (cfg_phase && state inside {ADDRESS, RESPONSE} && aw_done && cfg_awready)
+      if (state inside {ADDRESS, RESPONSE} && aw_done && cfg_awready)
         complain("cfg_awready high between the AW transfer and the B transfer");
-      if (cfg_phase && state inside {ADDRESS, RESPONSE} && w_done && cfg_wready)
+      if (state inside {ADDRESS, RESPONSE} && w_done && cfg_wready)
         complain("cfg_wready high between the W transfer and the B transfer");
-      if (cfg_phase && state == READ_DATA && cfg_arready)
+      if (state == READ_DATA && cfg_arready)
         complain("cfg_arready high between the AR transfer and the R transfer");
       case (state)
         IDLE: begin
@@ -140,14 +148,14 @@ module kabru_tb_axi
         end
         DELAY: ;
         ADDRESS: begin
-          if (cfg_phase && cfg_awvalid && cfg_awready) begin
+          if (cfg_awvalid && cfg_awready) begin
             aw_done = 1;
             cfg_awvalid <= 1'b0;
             if (!w_done && w_first == 0) begin
               cfg_wvalid <= 1'b1;
             end
           end
-          if (cfg_phase && cfg_wvalid && cfg_wready) begin
+          if (cfg_wvalid && cfg_wready) begin
             w_done = 1;
             cfg_wvalid <= 1'b0;
             if (!aw_done && w_first == 1) begin
@@ -162,13 +170,13 @@ module kabru_tb_axi
         end
         RESPONSE: begin
           // the write commits, and cfg_bvalid rises, at the second cfg_clk edge after the handshake
-          if (cfg_phase && cfg_bvalid && !b_seen) begin
+          if (cfg_bvalid && !b_seen) begin
             b_seen = 1;
             if (cfg_edge - handshake_edge != 3)
               complain($sformatf("cfg_bvalid for %h first seen %0d cfg_clk edges after the AW and W transfers, expected 3",
                                  current.addr, cfg_edge - handshake_edge));
           end
-          if (cfg_phase && cfg_bvalid && cfg_bready) begin
+          if (cfg_bvalid && cfg_bready) begin
             if (cfg_bresp != 2'b00)
               complain($sformatf("write response %0d for %h", cfg_bresp, current.addr));
             if (trace)
@@ -178,14 +186,14 @@ module kabru_tb_axi
           end
         end
         READ_ADDRESS: begin
-          if (cfg_phase && cfg_arvalid && cfg_arready) begin
+          if (cfg_arvalid && cfg_arready) begin
             ar_cycle = cycle;
             cfg_arvalid <= 1'b0;
             state = READ_DATA;
           end
         end
         READ_DATA: begin
-          if (cfg_phase && cfg_rvalid && cfg_rready) begin
+          if (cfg_rvalid && cfg_rready) begin
             if (cfg_rresp != 2'b00)
               complain($sformatf("read response %0d for %h", cfg_rresp, current.addr));
             if (trace)
@@ -202,7 +210,7 @@ module kabru_tb_axi
               state = IDLE;
             end else begin
               polls_left--;
-              delay = 2;
+              delay = 1;
               state = DELAY;
             end
           end
@@ -211,29 +219,10 @@ module kabru_tb_axi
       endcase
 
       if (state == DELAY) begin
-        if (delay > 0) begin
+        if (delay > 0)
           delay--;
-        end else if (current.kind == WRITE) begin
-          aw_done = 0;
-          w_done = 0;
-          w_first = 1'($urandom);
-          cfg_awaddr <= current.addr;
-          cfg_wdata  <= current.data;
-          cfg_wstrb  <= current.strb;
-          if ($urandom_range(2) == 0) begin
-            cfg_awvalid <= 1'b1;
-            cfg_wvalid  <= 1'b1;
-          end else if (w_first) begin
-            cfg_wvalid <= 1'b1;
-          end else begin
-            cfg_awvalid <= 1'b1;
-          end
-          state = ADDRESS;
-        end else begin
-          cfg_araddr  <= current.addr;
-          cfg_arvalid <= 1'b1;
-          state = READ_ADDRESS;
-        end
+        else
+          launch();
       end
       if (!cfg_awvalid && state != ADDRESS)
         cfg_awaddr <= 12'($urandom);
@@ -247,5 +236,29 @@ module kabru_tb_axi
       cfg_rready <= 1'($urandom);
     end
   end
+
+  task automatic launch();
+    if (current.kind == WRITE) begin
+      aw_done = 0;
+      w_done = 0;
+      w_first = 1'($urandom);
+      cfg_awaddr <= current.addr;
+      cfg_wdata  <= current.data;
+      cfg_wstrb  <= current.strb;
+      if ($urandom_range(2) == 0) begin
+        cfg_awvalid <= 1'b1;
+        cfg_wvalid  <= 1'b1;
+      end else if (w_first) begin
+        cfg_wvalid <= 1'b1;
+      end else begin
+        cfg_awvalid <= 1'b1;
+      end
+      state = ADDRESS;
+    end else begin
+      cfg_araddr  <= current.addr;
+      cfg_arvalid <= 1'b1;
+      state = READ_ADDRESS;
+    end
+  endtask
 
 endmodule

@@ -58,7 +58,7 @@ The top's figures rest on its extracted wires, and on the kit's fakeram views, w
 every corner.
 
 Closed: the specification, interface, integration notes and design review; the Murphi models (`make model`); the
-RTL of both levels, frozen; the bench with 11 runs, coverage and mutants on both levels; `make signoff` from a
+RTL of both levels, frozen; the bench with 12 runs, coverage and mutants on both levels; `make signoff` from a
 clean checkout through both levels (signoff-clean-3, start 12); `kabru_mac` to GDS and signed off, with its
 hand-off views (LEF and Liberty for each corner, each written in an openroad session of its own); the UPF of both
 levels; the top routed clean and through GDS, with its hand-off views in `build/handoff/` (written by the commands
@@ -86,12 +86,13 @@ gate-level checks), Python 3, with KLayout's Python module and NumPy for the pic
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the top through global placement on the partition's abstract, the early sign-off run of both levels and the floorplan check |
+| `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the verdict-bound check and the bench selftests, the top through global placement on the partition's abstract, the early sign-off run of both levels and the floorplan check |
 | `make signoff` | both levels rebuilt to GDS where their inputs changed, ECOs included, the sign-off command on each, the project's own checks and their selftests, and the hand-off views in `build/handoff/` |
 | `make final-mac`, `make final-top` | each level through routing, ECO and GDS (`NUM_CORES`, default 4); `place-*`, `cts-*`, `route-*` and `eco-*` stop earlier |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, UPF, pin order and bump map of both levels |
 | `make early-mac`, `make early-top` | `signoff run --early` on the placed database |
 | `make check-floorplan-top` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed top |
+| `make check-verdict-bound` | every bench run on the RTL with an assertion bound into the design on each verdict of a color lookup that hits, and its latency histogram |
 | `make model` | the Murphi models and their failing variants (outside CI) |
 
 `.ci/run` calls `make ci`. Build results go to `build/`, which may be a link to a cache folder.
@@ -101,12 +102,12 @@ gate-level checks), Python 3, with KLayout's Python module and NumPy for the pic
 | path | contents |
 |---|---|
 | `rtl/` | SystemVerilog, one module per file |
-| `tb/` | the self-checking top-level bench, the unit bench of the lanes, the fakeram and cell models, and the gate-level bench (`tb/gate/`) |
+| `tb/` | the self-checking top-level bench, the verdict-bound checker bound into the RTL (`tb/bound/`), the unit bench of the lanes, the fakeram and cell models, and the gate-level bench (`tb/gate/`) |
 | `model/` | the Python reference model, the vector generators and the Murphi models |
 | `tests/cases/` | generated vectors and bad inputs for the project's own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | flow configuration and hooks (floorplan, power grid, scan swap and stitch, clock tree), the bump map |
-| `scripts/` | the project's own checks: floorplan, clamps, pin order, flat timing and clock tree, utilization, SLVT share, and the gate-level scan-shift, reset and power-cycle simulations |
+| `scripts/` | the project's own checks: floorplan, clamps, pin order, flat timing and clock tree, utilization, SLVT share, the verdict bound on the RTL, and the gate-level scan-shift, reset and power-cycle simulations |
 | `upf/` | the power intent of both levels |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, the integration notes and the design review |
