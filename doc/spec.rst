@@ -631,9 +631,13 @@ Power grid and IR drop
 - Rails on M1 and M2 and straps on M5, M6 and M7 in both levels, with the top's M8 and M9 mesh from the bumps.
   Signals use M2 to M7 at the top. The partition routes signals up to M6 and brings its grid out as M7 pins, which
   the top's M8 VDD_MAC straps join over the partition only.
-- Outside the partition M8 and M9 carry only VDD and VSS straps, 2.0 um wide every 5 um, so four VDD straps run
-  under a VDD bump's pad and three VSS straps under a VSS bump's. Over the partition they carry VSS and VDD_MAC
-  every 20 um, VDD_MAC 6 um east of VSS. The tag macros get M5 and M6 straps of their own at about 1.1 um. With
+- Outside the partition M8 and M9 carry only VDD and VSS straps, 1.5 um wide every 5 um, so four VDD straps run
+  under a VDD bump's pad and three VSS straps under a VSS bump's. Over the partition they carry 2.0 um VSS and
+  VDD_MAC straps, on M9 every 20 um with VDD_MAC 6 um east of VSS, and on M8 every 10 um with VDD_MAC halfway
+  between VSS straps. The partition's current enters the top through its M7 pins, 0.544 um wide. With M8 straps
+  every 20 um the middle of each pin lay 10 um from the nearest VSS strap, and VSS dropped 11.3 mV (1.613%)
+  there. The 10 um pitch puts a VSS strap on the pins' middle, and the same routed layout with the new grid drops
+  5.8 mV there. The tag macros get M5 and M6 straps of their own at about 1.1 um. With
   1.6 um straps every 20 um, and the tag macros on the data macros' 2.16 um M5 grid, VDD dropped 3.24% at the
   top, 11 mV over the west half and 10 mV more at the stacked tag macros. M7 straps every 5.4 um instead of
   10.8 um also helped, but M7 carries the top's long wires, so the metal went to M8 and M9.
@@ -668,8 +672,33 @@ per cycle, scaled by its access rate. Per line, every 11 cycles, we count:
      - 2 in all for the commit's read and write
      - 0.5 mW
 
-That is about 4.4 mW of SRAM power before the 1.25 factor. It is an estimate, and the power run replaces the
-counts with the rates measured in the workload run.
+That is about 4.4 mW of SRAM power before the 1.25 factor. The workload run measures the rates, as cycles with
+the chip enable high over the 2,748 cycles of its window:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - macros
+     - access rate
+     - power at 3 mW
+   * - line buffer, 2 macros
+     - 0.438 and 0.437
+     - 1.31 mW each
+   * - metadata tags, 4 macros
+     - 0.175 each
+     - 0.52 mW each
+   * - metadata data of way 0, 2 macros
+     - 0.101 and 0.095
+     - 0.30 mW and 0.29 mW
+   * - metadata data of ways 1 to 3, 6 macros
+     - 0
+     - 0
+
+Sign-off adds 3 mW times the highest rate of each master to every instance of it, 1.314 mW to each 64x256 macro
+and 0.524 mW to each 64x28, 15.2 mW in all. That comes on top of the kit's Liberty, which charges every macro
+2.42 mW on its clock pin at 900 MHz whether it is accessed or not, and 0.13 mW of leakage. SRAM power is so
+counted twice, 51.2 mW in all, which errs on the safe side for IR drop.
 
 Clock tree
 ----------

@@ -54,13 +54,21 @@ set bump_pitch [expr {[lindex $columns 1] - [lindex $columns 0]}]
 # across the whole west half and not only at the tag macros. M8 and M9 carry no signal, so the
 # core mesh repeats every 5 um, VDD 2.5 um from VSS. Straps 1 um wide or more need 1 um of space
 # beside them on M8 and M9, which sets their width at 1.5 um. Over the partition VDD_MAC and VSS
-# keep the 20 um pitch with 2.0 um straps, VDD_MAC 6 um east of VSS.
+# have 2.0 um straps.
 set mesh_width 1.5
 set partition_width 2.0
 set core_pitch [expr {$bump_pitch / 8.0}]
 set core_step 2.5
-set partition_pitch [expr {$bump_pitch / 2.0}]
-set partition_step 6.0
+
+# The partition's current reaches the top only through its M7 pins, which are 0.544 um wide. With
+# M8 straps every 20 um the middle of each pin lay 10 um from the nearest VSS strap, and VSS dropped
+# 1.613% there (signoff-clean-3). Over the partition M8 repeats every 10 um, VDD_MAC halfway between
+# VSS straps, which puts a VSS strap on the pins' middle. M9 keeps 20 um with VDD_MAC 6 um east of
+# VSS, since only one strap of each net fits under a pad.
+set partition_m8_pitch [expr {$bump_pitch / 4.0}]
+set partition_m8_step [expr {$partition_m8_pitch / 2.0}]
+set partition_m9_pitch [expr {$bump_pitch / 2.0}]
+set partition_m9_step 6.0
 
 # Offsets count from the grid's lower-left corner to the first strap's centre.
 proc mesh_offset {bump origin shift pitch} {
@@ -111,16 +119,16 @@ add_pdn_connect -grid tag -layers {M6 M7} -cut_pitch 0.078
 # KABRU_MAC
 # Its grid ends in M7 pins. Over the partition M8 and M9 carry VDD_MAC and VSS
 # only. VSS straps keep the core grid's tracks, and post_pdn.tcl joins them
-# across the gap that pdngen leaves at the edge. VDD_MAC straps take the third
-# track of the pad, clear of every VDD strap.
+# across the gap that pdngen leaves at the edge. VDD_MAC M9 straps take the
+# third track of the pad, clear of every VDD strap.
 set mac_lx [expr {[[$partition getBBox] xMin] / double($dbu)}]
 set mac_ly [expr {[[$partition getBBox] yMin] / double($dbu)}]
 define_pdn_grid -name partition -macro -instances u_mac -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid partition -layer M8 -width $partition_width -spacing [expr {$partition_step - $partition_width}] \
-  -pitch $partition_pitch -offset [mesh_offset [lindex $rows 0] $mac_ly 0 $partition_pitch] -nets {VSS VDD_MAC} \
+add_pdn_stripe -grid partition -layer M8 -width $partition_width -spacing [expr {$partition_m8_step - $partition_width}] \
+  -pitch $partition_m8_pitch -offset [mesh_offset [lindex $rows 0] $mac_ly 0 $partition_m8_pitch] -nets {VSS VDD_MAC} \
   -extend_to_boundary
-add_pdn_stripe -grid partition -layer M9 -width $partition_width -spacing [expr {$partition_step - $partition_width}] \
-  -pitch $partition_pitch -offset [mesh_offset [lindex $columns 0] $mac_lx 0 $partition_pitch] -nets {VSS VDD_MAC} \
+add_pdn_stripe -grid partition -layer M9 -width $partition_width -spacing [expr {$partition_m9_step - $partition_width}] \
+  -pitch $partition_m9_pitch -offset [mesh_offset [lindex $columns 0] $mac_lx 0 $partition_m9_pitch] -nets {VSS VDD_MAC} \
   -extend_to_boundary
 add_pdn_connect -grid partition -layers {M7 M8} -cut_pitch 0.114
 add_pdn_connect -grid partition -layers {M8 M9} -cut_pitch 0.114
