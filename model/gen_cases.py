@@ -78,7 +78,6 @@ class Script:
         self.flush_open = False
         self.registers_open = False
         self.traffic_open = False
-        self.mac_open = False
         self.key = [self.rng.getrandbits(32) for _ in range(8)]
 
     def emit(self, *fields):
@@ -87,8 +86,6 @@ class Script:
             self.registers_open = False
         if fields[0] in ("drain", "reset", "check", "scan"):
             self.traffic_open = False
-        if fields[0] in ("drain", "check", "scan") or fields[0] == "reset" and fields[1] != 2:
-            self.mac_open = False
 
     def models(self):
         return [self.model] + ([self.alt] if self.alt else [])
@@ -265,17 +262,12 @@ class Script:
 
     # SYSTEM-CACHE REQUESTS
     def accept(self, opcode, address):
-        """The request is taken: it gets the key of the last moment with no MAC request open."""
+        """The request is taken, with the key that the KEY registers hold at its acceptance."""
         if self.registers_open:
             self.sync()
         self.traffic_open = True
-        if not self.mac_open:
-            for m in self.models():
-                m.load_key()
-        if opcode in (READ, WRITE, WRITE_TAG):
-            for m in self.models():
-                region = m.region_of(address)
-                self.mac_open |= region is not None and region.mac_en
+        for m in self.models():
+            m.load_key()
 
     def q(self, opcode, address, tag, data=bytes(64), strobes=FULL, race=False, verdict=False, fork=False,
           alone=False):
@@ -322,14 +314,18 @@ class Script:
                 other = self.alt.request(opcode, address, tag, data, strobes)
                 if other != (status, rdata):
                     dep, (alt_status, alt_data) = self.dep, other
+        region = self.model.region_of(address)
         if verdict == "auto":
-            verdict = opcode in (TAG_READ, TAG_WRITE) or (status == TAG_FAULT and opcode == READ)
+            # Only a request whose color line the cache holds, and none while a flush may run, is timed
+            # against the verdict bound: a miss, or a line that a flush empties first, waits for its fill.
+            verdict = (opcode in (TAG_READ, TAG_WRITE) or (status == TAG_FAULT and opcode == READ)) \
+                and not self.flush_open and region is not None and region.tag_en \
+                and self.meta.resident(region.color_line(address))
         if verdict:
             assert opcode in (TAG_READ, TAG_WRITE) or (status == TAG_FAULT and opcode == READ)
             flags |= FLAG_VERDICT
             if alone:
                 flags |= FLAG_ALONE
-        region = self.model.region_of(address)
         if region is not None and opcode <= WRITE_TAG and status != ERROR:
             if region.tag_en:
                 self.meta.touch(region.color_line(address))
@@ -1639,6 +1635,8 @@ def run_hazards():
         s.until(km.REG_CACHE_CTRL, 1, 0, 2000, background=True)
         s.sync()
         s.flush_open = False
+        # A line touched while the flush was open may have been looked up before it and emptied by it.
+        s.meta.clear()
         s.drain()
     warm(s, extra)
     s.probe(extra)
@@ -1766,13 +1764,16 @@ def run_verdict():
         """A request on a cached color line of a region with TAG_EN alone."""
         a = s.rng.choice(hot)
         kind = s.rng.randrange(6) if kind is None else kind
-        colors = s.model.colors(s.model.region_of(a), a)
+        region = s.model.region_of(a)
+        colors = s.model.colors(region, a)
+        # A flush empties the hot lines, so they are timed again only once the model holds them.
+        timed = not s.flush_open and s.meta.resident(region.color_line(a))
         if kind == 0:
-            return s.q(TAG_READ, a, 0, verdict=True)
+            return s.q(TAG_READ, a, 0, verdict=timed)
         if kind == 1:
-            return s.q(TAG_WRITE, a, 0, colors_of(s.rng.randrange(16)), s.rng.randrange(1, 16), verdict=True)
+            return s.q(TAG_WRITE, a, 0, colors_of(s.rng.randrange(16)), s.rng.randrange(1, 16), verdict=timed)
         if kind == 2:
-            return s.q(READ, a, colors[0] ^ (1 + s.rng.randrange(15)), verdict=True)
+            return s.q(READ, a, colors[0] ^ (1 + s.rng.randrange(15)), verdict=timed)
         if kind == 3:
             return s.q(READ, a, s.good_tag(a) if s.good_tag(a) is not None else 0)
         strobes = strobe_class(s.rng, s.rng.choice(["full", "random", "granule"]))
@@ -1872,6 +1873,8 @@ def run_verdict():
         s.until(km.REG_CACHE_CTRL, 1, 0, 2000, background=True)
         s.sync()
         s.flush_open = False
+        # A line touched while the flush was open may have been looked up before it and emptied by it.
+        s.meta.clear()
         s.drain()
     s.label("")
     s.check_syndrome()

@@ -184,9 +184,9 @@ class Model:
         self.powered = False
         self.load_key()
 
-    # The lanes hash with a working copy of the key, which follows the KEY registers only while no MAC request
-    # is open. A request therefore keeps the key of the last such moment before its acceptance, through KEY
-    # writes and a configuration reset alike. The caller says when no MAC request is open.
+    # The lanes hash with a working copy of the key. Acceptance stops after a KEY change until the open MAC
+    # requests are done and the copy is loaded, so a request keeps the key of its acceptance, through KEY
+    # writes and a configuration reset alike. The caller loads the copy at each acceptance.
     def load_key(self):
         self.working_key = list(self.key)
 
