@@ -3,9 +3,11 @@ Design review
 
 The plan was reviewed before design work by reviewers who had no part in it, with only the requirements and the
 plan in hand. Each finding below was worked through as a concrete failing case, and the plan was corrected for
-each. R1 to R12 come from that review. S1 and S2 come from the second review, of the lookup and reset changes
-that followed. M1 to M5 are counterexamples of the Murphi models that changed the design, and P1 to P7 were found
-during implementation. The fixes are written into the kabru-mte specification and the
+each. R1 to R12 come from that review. S1 to S5 come from the second review, of the lookup and reset changes
+that followed. M1 to M5 are counterexamples of the Murphi models that changed the design, and P1 to P10 were found
+during implementation. F1 to F4 come from a review of the first full sign-off pass. The changes for F1 to F3 were
+reviewed again by a reviewer who had only the requirements, the specification and the change, and C1 to C11 are
+that review's findings. The fixes are written into the kabru-mte specification and the
 kabru-mte interface note. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -137,6 +139,30 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
        synchronizer output. The port gates combine it with the reset pin, so the ports still close at once
      - bench run resets: ``rst_cfg_n`` asserted in each cycle of a stream of checked requests, each response
        matching either the old or the default configuration
+   * - S3
+     - the AXI4-Lite master changes its outputs one ``clk`` cycle early, at the ``clk`` edge between two
+       ``cfg_clk`` edges. The 1000 ps budget assumes a launch at a ``cfg_clk`` edge with 2222 ps to the next, so
+       an early launch leaves the slave 111 ps, and the two sides count a handshake at different edges
+     - high
+     - the interface rule: the master changes its AXI4-Lite outputs only at a ``clk`` edge that ends a cycle in
+       which ``cfg_phase`` is high
+     - the bench's port assertion in every run, and ``make check-axi-launch-selftest``, in which a master that
+       launches one cycle early fails runs resets and modes
+   * - S4
+     - the same as F2
+     - high
+     - see F2
+     - see F2
+   * - S5
+     - a power fault aborts MAC requests that have pinned ways of their sets and that have not committed. If the
+       abort left their pins up, a later miss in such a set would wait for ever, and if it undid a commit already
+       made, a line written before the fault would read back with INTEGRITY_FAULT
+     - high
+     - the abort lowers the pin of every MAC request that it answers with INTEGRITY_FAULT, and a request whose
+       MAC has been compared or committed completes normally (the design had this before the case was raised)
+     - bench run power: power faults with MAC reads waiting for memory data and with a MAC write in the middle
+       of its memory write, followed by traffic and a memory check. A later miss into a set whose ways were pinned
+       at the fault is not a directed case
    * - M1
      - a full MAC write passes its MAC-line lookup while the lanes are on, and MAC_ON is cleared before its
        lane pass starts. With dispatch allowed in ON alone, the write waits for a lane while the sequencer waits
@@ -268,3 +294,127 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - medium
      - each tag macro stands 1.08 um clear of the macro below it
      - run signoff-clean-2 (the faults); the next top route
+   * - F1
+     - tag-checked reads in a region with both enables arrive one per cycle, so the lookup queue grows, and a hit
+       accepted behind an older miss waits through the fill. Their verdicts came well past the sixth edge, and the
+       specification listed this as a limitation while the bench relaxed its check behind older responses
+     - high
+     - ``sc_req_ready`` is low while a request taken now could not have its verdict registered by the sixth edge.
+       A slot that misses for the first time goes to a retry queue, so the two requests that can be accepted
+       before ready falls take their lookups, and a reorder stage puts verdicts back in request order
+     - ``make check-verdict-bound``: a checker bound into the RTL times every verdict on a hit in all 12 bench
+       runs (4067 verdicts, worst 6 edges), and run verdict adds bursts with both enables, hits behind misses and
+       fills, and hits behind row-write waits. ``make check-verdict-bound-selftest`` fails on acceptance without
+       the new conditions
+   * - F2
+     - ``rst_cfg_n`` alone clears the key while a partial MAC write is open. Its lane pass starts after the reset,
+       so it commits a MAC under the zero key and is answered OKAY, and the line reads back with INTEGRITY_FAULT
+       once the key is restored
+     - high
+     - the lanes take the key from a working copy in the ``clk`` domain, loaded only while no MAC request is open.
+       Acceptance is closed while the copy differs from the registers, so a new key takes effect once the open
+       MAC requests are done
+     - bench run resets: ``rst_cfg_n`` alone while MAC reads and full and partial MAC writes are open, then the key
+       and regions restored and every line read back OKAY. Run faults writes a key while MAC reads are held open.
+       Both fail on the RTL before the change
+   * - F3
+     - the routed top missed setup by 60.9 ps on 613 endpoints, worst from the metadata cache's state register
+       through the row select, decoded and buffered across all eight data macros, and the 8:1 merge to the bypass
+       register (run signoff-clean-3)
+     - high
+     - the row select is a register with one bit for each data macro, and the rows are merged by macro pair first
+     - global route of the top, the bench, mutants and the equivalence check
+   * - F4
+     - the power section counts 3 mW per SRAM at one access a cycle, but the sign-off power configuration set no
+       macro power, so the static drop rested on whatever the fakeram views carry
+     - medium
+     - ``power.macro_mw`` for each SRAM master, 3 mW times the highest access rate of its instances in the
+       workload run (1.314 mW and 0.524 mW). The kit's Liberty also charges 2.42 mW of clock power to every SRAM,
+       so SRAM power is counted twice, which errs high
+     - the sign-off IR analysis of both rails, and ``scripts/sram_access.py``, which measures the rates
+   * - C1
+     - WRITE_TAG A completes at edge 0 and writes its row at edge 4. WRITE_TAG B, with both enables, completes at
+       edge 2 and waits in cycle 1 for A's write, so its MAC slot follows late. READ C, accepted at edge 3 because
+       ready for that edge was set before B was seen, waits for both and then for B's row write: its verdict comes
+       at the seventh edge
+     - high
+     - ready falls after a cycle in which a last beat can be taken while a color update in cycle 1 or a commit
+       entering cycle 2 will write its row at the edge after next
+     - run verdict (hits behind row-write waits on the rows of one data macro) and ``make check-verdict-bound``
+   * - C2
+     - a WRITE_TAG stream on rows of one data macro waits once per request, and with ready closing behind each
+       wait it runs at 2.33 cycles a line, where the queue used to absorb the wait
+     - medium
+     - accepted: color updates run at about 2.5 cycles a line, which the interface now states. READ and WRITE,
+       which update no row, keep 2 cycles a line
+     - run tag, ``bench_tag_line_cycles`` = 2
+   * - C3
+     - the specification let a lookup take its row from the bypass register by what the register held in cycle
+       1, so a color update in cycle 2 to another row of the macro would hand it the wrong row
+     - high
+     - none in the RTL, which matches against the row that the register will hold in the lookup's cycle 2 and
+       drops a victim's row from the register. The specification now says so
+     - run tag (back-to-back tag writes, writes with tag and MAC writes to lines that share a metadata row)
+   * - C4
+     - a slot misses and is retried, a MAC request behind it pins a way, and a flush command arrives. The flush
+       stops the lookup, so the retried slot never returns, and the MAC request's verdict waits in the reorder
+       stage behind it, so its pin is never released and the flush never starts
+     - high
+     - the flush stops the lookup only once every accepted request has passed cycle 1 and no slot waits for retry
+     - run verdict, which flushes under traffic with misses and MAC requests. The exact sequence is not a
+       directed case
+   * - C5
+     - after a flush five first misses could meet the retry queue of four: a read and the color and MAC slots of
+       two requests with both enables
+     - medium
+     - none: a MAC slot is formed only when its color slot hits, so a request holds at most one retried slot, and
+       at most three are queued. The specification now says so
+     - reasoning only: no directed case fills the queue
+   * - C6
+     - the specification did not say what a retried slot repeats. Repeating cycle 0 would renew its region match
+       and order number and match its hazards against younger entries
+     - medium
+     - none in the RTL, which stores the slot and repeats only the tag read. The specification now says so
+     - the RTL's storage of the slot, read, and run verdict, which retries slots behind misses. No directed case
+       targets a renewed match
+   * - C7
+     - a TAG_READ accepted at the edge after a flush command waits through a flush of up to 256 dirty lines, and
+       the interface allowed four such requests
+     - medium
+     - acceptance closes on the command, and the flush starts only once the requests already accepted have had
+       their lookups
+     - run verdict, whose flush under traffic is timed by ``make check-verdict-bound``
+   * - C8
+     - a power fault answers a MAC read whose entry is still held for its memory data. The interface defined an
+       open MAC request as one not yet answered, and the RTL counted the held entry as open, so the two gave
+       different keys to a MAC write accepted after a KEY write
+     - medium
+     - acceptance closes while the working key differs from the registers, and the interface states the key
+       rule by the KEY write's B transfer, as for the region registers
+     - run faults (KEY written while MAC reads are held open)
+   * - C9
+     - under sustained MAC traffic some MAC request is always open, so the working key would never be loaded
+     - medium
+     - acceptance closes while the copy differs from the registers, so it is loaded within one MAC request's
+       time, about 70 cycles
+     - run faults
+   * - C10
+     - the specification did not say that a MAC abort reaches slots in the retry queue, which would otherwise
+       return after the fault and wait for a lane for ever
+     - low
+     - none in the RTL, which marks the retry queue with the pipeline stages. The specification now says so
+     - the RTL, read. No run aborts a retried slot on purpose
+   * - C11
+     - the specification had no text for the registered row select and still described the decoded select across
+       all eight macros
+     - low
+     - the pipeline table and the floorplan section now describe it
+     - none needed
+
+The resolution of the second review answered its cases 1 and 2. The other three are answered here.
+
+- Case 3, the AXI4-Lite master launching one ``clk`` cycle early, is S3: the rule on ``cfg_phase`` stands, and the
+  bench now asserts it at the port.
+- Case 4, the key under a configuration reset alone, is F2 and is fixed in the design.
+- Case 5, pinned ways and committed MACs under a power fault, is S5: the design already lowered the pins of the
+  requests that it aborts and kept the outcome of those already compared or committed.
