@@ -340,7 +340,10 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - high
      - ready falls after a cycle in which a last beat can be taken while a color update in cycle 1 or a commit
        entering cycle 2 will write its row at the edge after next
-     - run verdict (hits behind row-write waits on the rows of one data macro) and ``make check-verdict-bound``
+     - run verdict, with this sequence on the rows of one data macro, and ``make check-verdict-bound``.
+       ``make check-verdict-closure-selftest`` fails with a verdict at the seventh edge when the closure looks at
+       the wrong cycles, which is mutant 94 of the sign-off draw, a survivor there because the sign-off bench
+       cannot see inside the design
    * - C2
      - a WRITE_TAG stream on rows of one data macro waits once per request, and with ready closing behind each
        wait it runs at 2.33 cycles a line, where the queue used to absorb the wait

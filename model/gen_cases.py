@@ -1850,6 +1850,28 @@ def run_verdict():
             s.q(READ, b, s.good_tag(b))
         s.drain()
 
+    # A color update's row write holds a write with both enables in cycle 1, so a read taken at the edge after
+    # that write would wait behind both of its lookups and then for its row write. Acceptance must close first.
+    s.label("a read right behind a write with both enables that waits for a row write, all on one data macro")
+    def color_set(a):
+        return (s.model.region_of(a).color_line(a) >> 6) & 63
+    row_sets = {color_set(a) for a in rows}
+    picks = []
+    for a in both:
+        if (a >> 10) & 1 == 0 and color_set(a) not in row_sets | {color_set(b) for b in picks}:
+            picks.append(a)
+    s.flush()
+    warm(s, rows + picks[:4])
+    for rep in range(4):
+        for i in range(8):
+            a, c = rows[i], rows[(i + 3 + rep) % 8]
+            b = picks[(i + rep) % min(4, len(picks))]
+            s.q(WRITE_TAG, a, (a >> 6) & 0xF, s.random_line(), FULL)
+            s.q(WRITE_TAG, b, s.rng.randrange(16), s.random_line(), FULL)
+            tag = s.good_tag(c)
+            s.q(READ, c, tag if rep % 2 else tag ^ 1)
+        s.drain()
+
     s.label("mixed: both enables, misses, row writes, MAC writes and a flush")
     for rep in range(4):
         for step in range(60):

@@ -7,9 +7,9 @@
 VERDICT_DIR := $(BUILD_DIR)/checks/verdict
 
 OWN_CHECKS    += check-verdict-bound
-OWN_SELFTESTS += check-verdict-bound-selftest check-axi-launch-selftest
+OWN_SELFTESTS += check-verdict-bound-selftest check-verdict-closure-selftest check-axi-launch-selftest
 
-.PHONY: check-verdict-bound check-verdict-bound-selftest check-axi-launch-selftest ci-check-bench
+.PHONY: check-verdict-bound check-verdict-bound-selftest check-verdict-closure-selftest check-axi-launch-selftest ci-check-bench
 
 check-verdict-bound:
 	python3 -B scripts/verdict_bound.py --build $(VERDICT_DIR)/rtl
@@ -29,6 +29,10 @@ endef
 check-verdict-bound-selftest:
 	$(call bench_selftest,check-verdict-bound-selftest,tests/cases/verdict_accept_unbounded.patch,+test=verdict)
 
+# The sign-off bench cannot see this closure, which only moves acceptance (mutant 94 survives its draw).
+check-verdict-closure-selftest:
+	$(call bench_selftest,check-verdict-closure-selftest,tests/cases/verdict_write_closure_inverted.patch,+test=verdict)
+
 check-axi-launch-selftest:
 	$(call bench_selftest,check-axi-launch-selftest,tests/cases/axi_launch_early.patch,+test=modes)
 
@@ -36,4 +40,5 @@ check-axi-launch-selftest:
 ci-check-bench:
 	$(MAKE) --no-print-directory check-verdict-bound
 	$(MAKE) --no-print-directory check-verdict-bound-selftest
+	$(MAKE) --no-print-directory check-verdict-closure-selftest
 	$(MAKE) --no-print-directory check-axi-launch-selftest
