@@ -554,10 +554,11 @@ Area and floorplan
 The Liberty views give slightly smaller macro areas (1517.4 and 75.2 um\ :sup:`2`). We use the LEF because it is
 what occupies the floorplan.
 
-The plan estimated about 50,000 cells, 28,000 of them in the lanes, and 7,500 um\ :sup:`2`. The design as built
-has about twice as many, and we record this as a known deviation. The lanes come to about 5,900 cells each. At
-the top most of the excess lies in the core's 256-bit link registers and their skid buffers, the line buffer's
-64-bit entry strobes and its address flops. The outline was therefore derived again from the measured areas.
+The plan estimated about 50,000 cells, 28,000 of them in the lanes, and 7,500 um\ :sup:`2`. The first synthesis
+of the full design gave about twice as many, so the planned sizes were corrected to it: 38,000 cells for
+``kabru_mac`` and 64,000 for the top. The lanes come to about 5,900 cells each. At the top most of the excess
+lies in the core's 256-bit link registers and their skid buffers, the line buffer's 64-bit entry strobes and its
+address flops (see `Cells by unit`_). The outline was derived again from the measured areas.
 
 - The top's core is 207.846 um wide and 270 um tall (56,118 um\ :sup:`2`, 1.30 times as tall as wide), which puts
   the 29,763 um\ :sup:`2` at 53.0%. Four rows (1.08 um) lie between core and die on every side, so the die is
@@ -594,6 +595,76 @@ Neither is the target. Both figures are printed beside the target by the floorpl
   sit near their pins on the south edge.
 - Macros are placed by a script that finds them by name, on the manufacturing grid. The script holds the exact
   positions.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The flow's synthesis gives 37,213 cells for ``kabru_mac`` and 67,817 for the top after the changes F1 to F3 of the
+design review (63,434 before them), against planned sizes of 38,000 and 64,000. The top's count by unit comes
+from ``scripts/unit_cells.py``, which synthesizes each unit on its own with LVT cells. Logic is not shared across
+a unit's ports there, so the units add up to a little more than their parent, and the flow's multi-threshold
+mapping for delay gives about 25% more cells in all. The partition's count is the flow's own, which keeps its
+hierarchy.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 64
+
+   * - unit
+     - cells
+     - what the size comes from
+   * - ``kabru_sc_link``
+     - 5,084
+     - the request pin registers (256 data bits, 32 strobes, address and tag), the second-beat hold registers,
+       the request queue of four, and the response register with its skid register (2 x 256 bits)
+   * - ``kabru_region_map``
+     - 1,050
+     - four masked 40-bit region compares and the metadata address of each kind
+   * - ``kabru_hazard_match``
+     - 817
+     - 16 line-address compares of 34 bits
+   * - ``kabru_meta_cache``
+     - 14,536
+     - valid, dirty and pseudo-LRU flops for 256 lines, the slot registers of cycles 1 to 3, the retry queue of
+       four slots, the bypass row, the merge of eight 256-bit macro rows and the bypass row, the updated row, and
+       the write bus
+   * - ``kabru_tag_check``
+     - 748
+     - the compare of four granules and the registered verdict
+   * - ``kabru_line_buffer``
+     - 10,374
+     - 16 entries of line address, 64 strobes and state, allocation, the dependency matrix and the access
+       arbitration of the two line macros
+   * - ``kabru_mc_link``
+     - 10,415
+     - the request pin registers and their skid register (256 data bits, 32 strobes, address), the response
+       registers and skid, the in-order queue of 16 entries, 16 routes and the strobe merge of partial writes
+   * - ``kabru_mac_dispatch``
+     - 5,136
+     - the 256-bit lane input register, the chaining input (key and line address), and the queue of passes
+   * - ``kabru_response_order``
+     - 3,252
+     - 32 response records, the queue of buffered reads and the response data select
+   * - ``kabru_fault_syndrome``
+     - 205
+     - the first-fault registers
+   * - ``kabru_core``, in all
+     - 51,462
+     - the units above, with the working key (256 flops and its compare), the reorder stage of eight verdicts,
+       the tag-check results kept by entry and the disposition logic
+   * - ``kabru_regfile``
+     - 2,736
+     - four region registers, eight key words, control, syndrome and power registers, and the AXI4-Lite slave
+   * - ``kabru_power_seq``
+     - 169
+     - the sequencer, its timeout counter and the acknowledge synchronizer
+   * - ``kabru_mac_lane``, each of six
+     - 5,934
+     - the round (1,143), the message schedule's 16-word window (2,328), the round constants (494) and the
+       working registers (1,969)
+   * - ``kabru_mac_result`` and the partition's input bus
+     - 1,625
+     - the 6:1 lane select, the chaining add and the input-bus registers
 
 Pins
 ~~~~
