@@ -204,11 +204,12 @@ OWN_SELFTESTS :=
 # Each step runs in a make of its own, and its result goes to a file, so that every step runs even
 # after another has failed. The partition is built first. The top is then built while the partition
 # is signed off, and the top's sign-off follows both. The checks that read only the final databases
-# run beside the top's sign-off, and flat timing after it. The summary fails if any step failed.
+# run beside the top's sign-off, and flat timing and the IR sum of both levels after it. The summary
+# fails if any step failed.
 SIGNOFF_JOBS ?= 4
 STEP_DIR := $(SIGNOFF_OUT)/steps
-AFTER_TOP := $(OWN_SELFTESTS) $(filter-out check-flat-timing check-clock-tree,$(OWN_CHECKS)) handoff picture-top-final
-AFTER_SIGNOFF := $(filter check-flat-timing check-clock-tree,$(OWN_CHECKS))
+AFTER_SIGNOFF := $(filter check-flat-timing check-clock-tree check-ir-budget,$(OWN_CHECKS))
+AFTER_TOP := $(OWN_SELFTESTS) $(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS)) handoff picture-top-final
 SIGNOFF_STEPS := build-mac build-top signoff-mac signoff-top $(AFTER_TOP) $(AFTER_SIGNOFF)
 
 .PHONY: signoff signoff-mac signoff-top build-mac build-top $(addprefix step-,$(SIGNOFF_STEPS))

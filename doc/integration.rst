@@ -2,79 +2,439 @@ kabru-mte integration notes
 ===========================
 
 The chip places four copies of ``kabru_mte``, one per LPDDR5X channel, each between the system cache and its
-memory controller. Each copy is one hard block of 210.006 um by 272.16 um with the partition ``kabru_mac`` inside
-it, and is delivered as the views below. The interface specification gives what is seen at the ports and
-registers, and the specification gives the floorplan, clocking and power plan from which these notes are drawn.
+memory controller. Each copy is one hard block of 210.006 um by 272.16 um that holds the lane partition
+``kabru_mac`` (114.804 um by 90.18 um) at its north edge. These notes give what the chip team needs to supply,
+clock, constrain, connect and test the block. What is seen at the ports and registers is specified in the
+kabru-mte interface, and the reasons behind the figures are in the kabru-mte specification. Each figure names the
+run that measured it.
+
+``kabru_mac`` is signed off. The top is not yet signed off, and `Known limitations`_ lists what is open.
+
+Supplies and bumps
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 40 10 38
+
+   * - supply
+     - feeds
+     - bumps
+     - pins in the abstract
+   * - VDD
+     - everything but the lanes, the 14 SRAMs included
+     - 15
+     - M9 straps 1.5 um wide every 5 um, outside the partition
+   * - VDD_MAC
+     - the six MAC lanes in ``kabru_mac``, switched by the PMIC
+     - 3
+     - M9 straps 2.0 um wide every 20 um over the partition
+   * - VSS
+     - both domains
+     - 17
+     - M9 straps of both grids
+
+- VDD and VDD_MAC run at the same voltage, so the block has no level shifters. The timing models are
+  characterized at 0.63 V, 0.70 V and 0.77 V (see `Hand-off views`_). VDD_MAC enters as a supply port, and the
+  block holds no power switch.
+- The bump array has a 40 um pitch and 16 um pads, 5 columns by 7 rows centred on the die, the first bump at
+  (25.003, 16.08) um from the lower-left corner. ``kabru_mte_bumps.csv`` lists the 35 bumps with their nets and
+  ``kabru_mte_bumps.txt`` draws them as a grid. The six bumps over the partition (rows BF and BG, columns 2 to 4)
+  carry VDD_MAC and VSS, and the rest carry VDD and VSS as on a chessboard.
+- Each bump lands on the M9 straps of its own net under its pad. VDD straps lie 2.5 um and 7.5 um either side of a
+  VDD bump's centre, VSS straps on a VSS bump's centre and 5 um either side (over the partition on its centre
+  alone), and the VDD_MAC strap 6 um east of a VDD_MAC bump's centre.
+- M8 and M9 carry supply only. Signals use M2 to M7 at the top and M2 to M6 in the partition.
+
+The static drop limit is 3% at 1.25 times the peak-workload power, divided between the levels because their drops
+add. At the workload's own power the top gets 1.6% and ``kabru_mac`` 0.8% (the kabru-mte specification, Power
+grid and IR drop). Sign-off feeds the grid at points on the M9 straps under the bumps, so drop in the bumps and
+the package is outside the limit. ``make check-ir-budget`` scales each level's sign-off drop by 1.25 and adds
+the levels per rail.
+
+.. list-table:: Static drop, signoff-clean-3 start 12
+   :header-rows: 1
+   :widths: 16 21 21 21 21
+
+   * - rail
+     - ``kabru_mte``
+     - ``kabru_mac``
+     - sum at 1.25 times
+     - limit
+   * - VDD
+     - 1.283%
+     - (no VDD)
+     - 1.604%
+     - 3%
+   * - VDD_MAC
+     - 1.321%
+     - 0.156%
+     - 1.846%
+     - 3%
+   * - VSS
+     - 1.613%
+     - 0.148%
+     - 2.201%
+     - 3%
+
+Every rail meets the limit over both levels. The top's VSS drop is 0.013 points over its own share, so the top's
+own IR check stays open. The drops are solved at the power of the workload run (86.8 mW for the block, 25.4 mW
+of it in ``kabru_mac``), with SRAM power as the kit's fakeram views give it, so they are estimates. Since that
+run the grid over the partition has M8 straps every 10 um, which on the same routed layout drops VSS 5.8 mV at
+the partition's pins where it dropped 11.3 mV, and sign-off adds the SRAMs' access power. Neither has been
+judged by sign-off on a layout of its own yet.
+
+Lane power sequence
+-------------------
+
+The PMIC switches VDD_MAC on request of the block's power sequencer, with a four-phase handshake on
+``pwr_mac_req`` (out) and ``pwr_mac_ack`` (in). The acknowledge is asynchronous and passes a two-flop
+synchronizer on ``clk``, which adds two or three cycles. Software asks for the lanes with PWR_CTRL.MAC_ON and
+reads PWR_STATUS (the kabru-mte interface, Registers and Power sequencer). The PMIC must follow these rules.
+
+- Raise ``pwr_mac_ack`` only once VDD_MAC is good after ``pwr_mac_req`` has risen, and lower it only once VDD_MAC
+  is off after ``pwr_mac_req`` has fallen.
+- Keep VDD_MAC on while ``pwr_mac_ack`` is high.
+- Raise ``pwr_mac_ack`` so that the sequencer sees it through the synchronizer within PWR_TIMEOUT + 1 ``clk``
+  cycles of the rise of ``pwr_mac_req``, that is at least 3 cycles earlier at the pin. The reset value of 0x400
+  leaves 1,022 cycles, 1.14 us at 900 MHz, and software can set up to 65,535. A later acknowledge is a power
+  fault, and the request is dropped.
+- The fall of ``pwr_mac_ack`` has no time limit. The sequencer waits for it, and starts the next power-up only
+  once it has seen the acknowledge low.
+
+.. list-table:: Power-up, after MAC_ON is written 1
+   :header-rows: 1
+   :widths: 18 12 12 14 14 30
+
+   * - state
+     - req
+     - clamps
+     - lane clock
+     - lane reset
+     - length
+   * - WAIT_ACK_LOW
+     - 0
+     - closed
+     - off
+     - held
+     - until the acknowledge is seen low
+   * - WAIT_ACK_HIGH
+     - 1
+     - closed
+     - off
+     - held
+     - until the acknowledge is seen high, at most PWR_TIMEOUT + 1 cycles
+   * - CLOCK_ON
+     - 1
+     - closed
+     - on
+     - held
+     - 8 cycles
+   * - RELEASE
+     - 1
+     - closed
+     - on
+     - released
+     - 4 cycles
+   * - ON
+     - 1
+     - open
+     - on
+     - released
+     - until MAC_ON is written 0
+
+The clamps open, and the lanes take MAC requests, at the 15th or 16th ``clk`` edge after the acknowledge rises
+at the pin.
+
+Power-down starts when MAC_ON is written 0 in ON. In DRAIN new MAC requests are answered with INTEGRITY_FAULT,
+while the open ones finish. DRAIN lasts at least 5 cycles, and as long as a MAC request is open or a lane is busy.
+Then, at one edge, the clamps close, the lane clock stops, the lane reset is asserted and ``pwr_mac_req`` falls
+(WAIT_ACK_FALL). The sequencer returns to OFF once the acknowledge is low.
+
+A PMIC that has to remove VDD_MAC unasked lowers ``pwr_mac_ack`` first. The sequencer then closes the clamps at
+the third or fourth ``clk`` edge after the pin falls, so VDD_MAC must stay good for at least 4 cycles (4.4 ns)
+after the fall. This figure follows from the synchronizer and the sequencer's register and is not covered by a
+test. Every open MAC request is then answered with INTEGRITY_FAULT, PWR_STATUS.FAULT is set and ``cfg_irq``
+rises if PWR_IRQ_EN is set. The lanes stay off until MAC_ON has been written 0 and then 1.
+
+While ``scan_mode`` is 1, ``pwr_mac_req`` is held high and the clamps open, whatever the sequencer's state.
+
+Clocks
+------
+
+``clk`` is the only clock input, 900 MHz (1,111 ps) in function and 100 MHz in scan shift. ``cfg_clk`` is made
+inside by a clock gate that passes every second ``clk`` pulse, and clocks the AXI4-Lite slave and the register
+file. In scan shift both clock gates are held open, so every register shifts on ``clk``. The block is timed with
+33 ps of setup and 8 ps of hold uncertainty and 5% on-chip variation.
+
+The trees are built to balance the block with the system cache and the memory controller. Their caps are 350 ps
+for ``clk``, the partition's registers included, and 420 ps for ``cfg_clk``, with 80 ps of skew, at SS. The
+chip should balance on the mean register arrival, because the port budgets count from it.
+
+.. list-table:: Register clock arrival after the ``clk`` pin, func mode, signoff-clean-3 start 12 (check-clock-tree)
+   :header-rows: 1
+   :widths: 14 10 12 12 12 12 28
+
+   * - clock
+     - corner
+     - min
+     - mean
+     - max
+     - skew
+     - note
+   * - ``clk``
+     - SS
+     - 257.3 ps
+     - 275.0 ps
+     - 315.9 ps
+     - 58.6 ps
+     - 13,499 sinks, partition's registers by 284.1 ps
+   * - ``clk``
+     - FF
+     - 168.8 ps
+     - 184.8 ps
+     - 220.7 ps
+     - 52.0 ps
+     - partition's registers by 191.7 ps
+   * - ``cfg_clk``
+     - SS
+     - 252.0 ps
+     - 272.5 ps
+     - 297.9 ps
+     - 45.9 ps
+     - 782 sinks
+   * - ``cfg_clk``
+     - FF
+     - 159.7 ps
+     - 179.0 ps
+     - 203.1 ps
+     - 43.4 ps
+     -
+
+The timing models carry the built tree as the clock tree path of ``clk``, rise edge: 228.2 to 297.7 ps at slow,
+179.5 to 240.9 ps at typical and 154.4 to 212.9 ps at fast. The clock slew reaches 61.7 ps at TT on 3 pins
+against the 60 ps that sign-off allows (open).
+
+Port budgets
+------------
+
+The budgets below are the delays outside the block. Each counts from the mean clock arrival at the port
+registers, so the insertion delay is not taken from them. The hand-off SDC names a register near that mean as
+the reference pin of each port delay. The inside figures are what is left after the 33 ps of setup uncertainty.
+Inputs are driven by a BUFx2_ASAP7_75t_R and outputs are loaded with 10 fF. The minimum delay is 0 everywhere.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 16 16 28
+
+   * - ports
+     - clock
+     - outside
+     - inside
+   * - ``sc_*``
+     - ``clk``
+     - 445 ps
+     - 633 ps
+   * - ``mc_*``
+     - ``clk``
+     - 555 ps
+     - 523 ps
+   * - AXI4-Lite channels, ``cfg_irq``
+     - ``cfg_clk``
+     - 1,000 ps
+     - 1,189 ps
+   * - ``cfg_phase``, ``pwr_mac_req``, ``scan_*``
+     - ``clk``
+     - 445 ps (40%)
+     - 633 ps
+   * - ``rst_n``, ``pwr_mac_ack``
+     - asynchronous
+     - 0 ps at the pin
+     - every path from the pin within 1,111 ps, an output's own budget included
+   * - ``rst_cfg_n``
+     - asynchronous
+     - 0 ps at the pin
+     - every path from the pin within 2,222 ps
+   * - every clocked port in scan shift
+     - ``clk`` at 10 ns
+     - 4,000 ps
+     -
+
+The bounds on the asynchronous inputs make the ports close within the cycle in which a reset pin falls.
+Between the top and the partition, flat timing over both levels meets with 165.6 ps of setup and 40.5 ps of hold
+or more (signoff-clean-3 start 12).
+
+AXI4-Lite master
+----------------
+
+``cfg_phase`` is a ``clk`` register that is high in each ``clk`` cycle that ends on a ``cfg_clk`` rising edge,
+every other cycle in normal operation. The master runs on ``clk`` and samples the slave's outputs, and changes
+its own, only at an edge that ends a cycle with ``cfg_phase`` high. A transfer happens at such an edge when valid
+and ready are both high. The block alone knows which ``clk`` edges are ``cfg_clk`` edges, so a master that ignores
+``cfg_phase`` loses or repeats transfers. While both resets are asserted ``cfg_phase`` is high in every cycle,
+and a reset of one domain alone does not move it. The kabru-mte interface, AXI4-Lite rules, gives the write and
+read sequences.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 14 18 54
+
+   * - reset
+     - domain
+     - minimum length
+     - ports closed while asserted
+   * - ``rst_n``
+     - ``clk``
+     - 8 ``clk`` cycles
+     - ``sc_req_ready``, ``sc_rsp_valid``, ``mc_req_valid``, ``mc_rsp_ready``
+   * - ``rst_cfg_n``
+     - ``cfg_clk``
+     - 8 ``clk`` cycles
+     - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``, ``cfg_rvalid``
+
+- Both resets are active low, asserted and released asynchronously, and synchronized inside. The ports close as
+  soon as the pin falls.
+- At power-up both resets are asserted together for at least 8 ``clk`` cycles with ``clk`` running.
+- The system cache and the memory controller are reset with ``rst_n``. The memory controller must not deliver a
+  response after ``rst_n`` to a request issued before it.
+- ``rst_n`` loses the dirty metadata lines and powers the lanes down with ``pwr_mac_req`` low. ``rst_cfg_n``
+  clears MAC_ON, which powers them down through DRAIN. The kabru-mte interface, Resets, gives the effect of each
+  reset on its own.
+
+Scan
+----
+
+.. list-table:: Chains of signoff-clean-3
+   :header-rows: 1
+   :widths: 14 18 16 52
+
+   * - chain
+     - domain
+     - flops
+     - scan_out
+   * - 0, 1, 2
+     - VDD
+     - 2,171 each
+     - inverted
+   * - 3
+     - VDD
+     - 2,168
+     - not inverted
+   * - 4 to 7
+     - VDD_MAC
+     - 1,395 each
+     - inverted, through a clamp
+
+- Chain *n* runs from ``scan_in[n]`` to ``scan_out[n]``. ``scan_en``, ``scan_mode``, ``scan_in[7:0]`` and
+  ``scan_out[7:0]`` sit at the west end of the south edge.
+- Every scan flop is an SDFH, which has only an inverting output, so a chain of odd length delivers its pattern
+  inverted. The chains are stitched by location in every build, and ``kabru_mte_scan_chains.txt`` and
+  ``kabru_mac_scan_chains.txt`` list their flops in shift order (the partition's chains 0 to 3 are the block's
+  4 to 7).
+- Shift mode has ``scan_en`` and ``scan_mode`` at 1 and shifts at 100 MHz, with ``rst_n`` and ``rst_cfg_n`` held
+  high.
+- The test program powers the lanes (MAC_ON = 1, then PWR_STATUS.STATE = ON) before it raises ``scan_mode``.
+  While ``scan_mode`` is 1 the clamps are held open and ``pwr_mac_req`` high, so the PMIC keeps VDD_MAC on.
+- Both reset synchronizers and the ``pwr_mac_ack`` synchronizer are not scanned.
+- ``scan_out`` has no defined value while ``scan_en`` is 0.
+- The shift simulation of both final netlists passed every chain end to end in 2,571 cycles at 10 ns
+  (signoff-clean-3 start 12).
 
 Hand-off views
 --------------
 
-``make handoff`` writes the views of both levels into ``build/handoff/``. The chip needs only the top's, since
-the top's GDS holds the partition's.
+``make handoff`` writes the views of both levels into ``build/handoff/``, with these notes as its README, and ends
+with ``make handoff-check``, which reads every view back. The chip places the top alone. Its GDS holds the
+partition's layout and its timing models cover the partition, so the partition's views serve only to time or
+simulate the block flat, where ``u_mac`` takes the partition's netlist.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 64
+   :widths: 38 62
 
-   * - file
+   * - file, for ``kabru_mte`` and ``kabru_mac``
      - content
-   * - ``kabru_mte.gds``
-     - the layout, with the partition's layout merged in place of its abstract
-   * - ``kabru_mte.lef``
-     - the abstract: outline, signal pins on M4 to M7, VDD and VSS pins on the M9 straps, VDD_MAC pins on the M9
-       straps over the partition, and obstructions
-   * - ``kabru_mte_slow.lib``, ``_typical.lib``, ``_fast.lib``
-     - the timing model of each corner, each written in an openroad session of its own
-   * - ``kabru_mte.v``, ``kabru_mte.spef``
+   * - ``LEVEL.gds``
+     - the layout. The top's has the partition's layout merged in place of its abstract
+   * - ``LEVEL.lef``
+     - the abstract: outline, signal pins, supply pins and obstructions. The top's signal pins are on M4 to M7
+       and its supply pins on M9, the partition's signal pins on M5 and its supply pins on M7
+   * - ``LEVEL_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - the timing model of each corner, each written in an openroad session of its own from the final database
+       and its extracted wires, with the clock latency of the built tree
+   * - ``LEVEL.v``, ``LEVEL.spef``
      - the final netlist and its extracted wires
-   * - ``kabru_mte_func.sdc``, ``_func_macoff.sdc``, ``_scan_shift.sdc``
-     - the constraints of each mode
-   * - ``kabru_mte.upf``
-     - the power intent of both domains
-   * - ``kabru_mte_pins.csv``
+   * - ``LEVEL_MODE.sdc``
+     - the constraints of each mode (``kabru_mte``: func, func_macoff, scan_shift; ``kabru_mac``: func,
+       scan_shift), as sign-off reads them, with every value written as a number and nothing sourced
+   * - ``LEVEL.upf``
+     - the power intent
+   * - ``LEVEL_pins.csv``
      - the pin order: every signal pin with its side, order, direction, layer and place
+   * - ``LEVEL_scan_chains.txt``
+     - the scan chains, flop by flop in shift order
    * - ``kabru_mte_bumps.csv``, ``kabru_mte_bumps.txt``
-     - the bump map: the 35 bumps of the 40 um array with their nets, as a list and as a grid
+     - the bump map
 
-Supplies
---------
+.. list-table:: Corners of the timing models
+   :header-rows: 1
+   :widths: 16 16 16 16 36
 
-- VDD feeds everything but the lanes, the 14 SRAMs included. VDD_MAC feeds the lanes only and is switched by the
-  PMIC. VSS is common. Both supplies run at the same voltage, so the block has no level shifters.
-- The bumps over the partition carry VDD_MAC and VSS, and the rest VDD and VSS, as on a chessboard. Each bump must
-  land on the M9 straps of its net under its 16 um pad: the VDD straps 2.5 um and 7.5 um either side of a VDD
-  bump's centre, the VSS straps on a VSS bump's centre and 5 um either side (over the partition on its centre
-  alone), and the VDD_MAC strap 6 um east of a VDD_MAC bump's centre.
-- The static drop limit of 3% at 1.25 times the peak-workload power is shared between the levels: 2.4% at the
-  peak workload, 1.6% at the top and 0.8% in the partition. It counts from feed points on the M9 straps under
-  the bumps, which the top's sign-off configuration lists, so drop in the bumps and the package is outside it.
-- The PMIC handshake is ``pwr_mac_req`` out and ``pwr_mac_ack`` in, four-phase, with the acknowledge
-  synchronized inside. The PMIC must keep VDD_MAC on while ``pwr_mac_ack`` is high.
+   * - view
+     - corner
+     - supply
+     - temperature
+     - use
+   * - slow
+     - SS
+     - 0.63 V
+     - 100 C
+     - setup, the corner of the 900 MHz target
+   * - typical
+     - TT
+     - 0.70 V
+     - 25 C
+     - power and IR drop
+   * - fast
+     - FF
+     - 0.77 V
+     - 0 C
+     - hold
 
-Clocks and timing
+- The kit has one set of extraction rules, so each level has one SPEF, which serves every corner. It is given
+  once and not copied under corner names, since three copies would suggest three extractions.
+- Each SDC is written at the slow corner, so the reference register of its port delays is the one nearest the
+  mean arrival at SS. Sign-off picks that register again at each corner, so at TT and FF the hand-off SDC can
+  differ from sign-off by a few picoseconds on the port paths.
+- In handoff-1, on the views of signoff-clean-3 start 12, the read-back in sta gave sign-off's setup and hold
+  figures exactly at SS in every mode (the top's func setup -60.9 ps on 613 endpoints, ``kabru_mac`` +119.0 ps),
+  and within 1.5 ps at TT and FF, but for two hold figures of the top at FF. The func hold slack reads +1.7 ps
+  against sign-off's +4.1 ps, and the scan_shift hold miss -6.4 ps on 10 endpoints against -5.2 ps on 8. No SDC
+  command gave a message and no endpoint was unconstrained.
+
+Known limitations
 -----------------
 
-- ``clk`` is the only clock input, 900 MHz. ``cfg_clk`` is made inside by a clock gate, so the AXI4-Lite master
-  completes a handshake only in a ``clk`` cycle in which ``cfg_phase`` is high.
-- The block's trees are built to reach every register, the partition's included, at most 350 ps after the
-  ``clk`` pin at SS (``cfg_clk`` 420 ps), with at most 80 ps of skew, so that the chip can balance the block with
-  the system cache and the memory controller. The README gives the latest measured figures.
-- Port budgets outside the block: 445 ps on the ``sc_`` link, 555 ps on the ``mc_`` link and 1000 ps on the
-  AXI4-Lite channels and ``cfg_irq``, counted from the mean clock arrival at the port registers. Inputs are
-  constrained as driven by a BUFx2 and outputs as loaded with 10 fF.
-- The resets ``rst_n`` and ``rst_cfg_n`` are asynchronous and need at least 8 ``clk`` cycles, both together at
-  power-up. The system cache and the memory controller are reset with ``rst_n``.
+The specification, Limitations, lists what the block does not do. In short: a partial MAC write does not check
+the old MAC, metadata tables must not be written through the block while cached, a ``clk``-domain reset loses
+color and MAC updates since the last flush, a power fault can leave a MAC write's line without its MAC, a changed
+key does not recompute stored MACs, misaligned region bases are not reported, responses are in order so a slow
+MAC request holds the later ones, and the throughput figures hold on metadata hits.
 
-Test
-----
+The implementation is open in these points (``signoff/pending``, signoff-clean-3 start 12).
 
-Eight scan chains: 0 to 3 on VDD in the top, 4 to 7 on VDD_MAC in the partition, leaving through clamps. The test
-program powers the lanes before it raises ``scan_mode``, and shifts at 100 MHz with both resets held high. The
-interface specification's scan section gives the rest.
-
-Caveats
--------
-
-- The top is not signed off yet. ``signoff/pending`` lists each open item with its figure.
-- The SRAMs are the kit's fakeram views, with one timing table for every corner, so the block's timing figures
-  around them are estimates.
+- The top misses setup by 60.9 ps at SS on 613 endpoints, mostly the metadata cache's row select and merge, and
+  hold by 5.2 ps at FF in scan_shift on 8 endpoints (``cfg_awvalid`` to ``cfg_awready``).
+- 5 pins exceed the 320 ps slew limit at SS.
+- The top's VSS drop is 1.613% against its 1.6% share. The sum over both levels meets the limit.
+- 3 clock pins reach 61.7 ps of slew at TT against 60 ps.
+- The abstract of signoff-clean-3 has no VSS pin under the three VSS bumps over the partition (BF3, BG2, BG4),
+  because pdngen gives the partition's grid no pins. The flow now makes those M9 straps VSS pins, which takes
+  effect at the top's next floorplan. Until then a chip router cannot land those bumps on the abstract.
+- The SRAMs are the kit's fakeram views, with one timing table for every corner, so the timing around them, and
+  SRAM power and IR drop, are estimates.
+- The timing models list VDD, VSS and VDD_MAC as plain input pins without arcs, and give as area the sum of the
+  cells' Liberty areas (30,589 um\ :sup:`2` at the top), not the outline.

@@ -112,25 +112,62 @@ $(TOP_STAMPS)/views.done: flow/kabru_mte/views.tcl $(TOP_STAMPS)/final.done
 		openroad -no_init -threads $(NUM_CORES) -exit flow/kabru_mte/views.tcl > $(TOP_WORK)/views/$$corner.log 2>&1 \
 		|| { tail -20 $(TOP_WORK)/views/$$corner.log; exit 1; }; \
 	done
-	for mode in func func_macoff scan_shift; do \
-		KABRU_DB=$(TOP_RESULTS)/6_final.odb KABRU_SPEF=$(TOP_RESULTS)/6_final.spef KABRU_SDC=$(CURDIR)/constraints/kabru_mte_$$mode.sdc \
-		KABRU_MAC_VIEWS=$(KABRU_MAC_VIEWS) KABRU_CORNER=slow KABRU_MODE=$$mode KABRU_VIEWS=$(TOP_WORK)/views \
-		openroad -no_init -threads $(NUM_CORES) -exit flow/kabru_mte/views.tcl > $(TOP_WORK)/views/$$mode.log 2>&1 \
-		|| { tail -20 $(TOP_WORK)/views/$$mode.log; exit 1; }; \
-	done
 	touch $@
 
-.PHONY: handoff
-handoff: $(TOP_STAMPS)/views.done $(MAC_STAMPS)/views_final.done
+# MODE CONSTRAINTS
+# Each mode of each level as sign-off reads it, on the final database and its extracted wires, in
+# an openroad session of its own. $(1) is the level, $(2) its results, $(3) its modes, $(4) the
+# timing models that it instantiates and $(5) the folder for the constraints.
+define mode_sdc
+rm -rf $(5)
+mkdir -p $(5)
+for mode in $(3); do \
+	KABRU_DB=$(2)/6_final.odb KABRU_SPEF=$(2)/6_final.spef KABRU_SDC=$(CURDIR)/constraints/$(1)_$$mode.sdc \
+	KABRU_MODE=$$mode KABRU_LIBS='$(4)' KABRU_OUT=$(5)/$(1)_$$mode.sdc KABRU_SCRATCH=$(5)/libraries \
+	openroad -no_init -threads $(NUM_CORES) -exit flow/common/mode_sdc.tcl > $(5)/$$mode.log 2>&1 \
+	|| { tail -20 $(5)/$$mode.log; exit 1; }; \
+done
+rm -rf $(5)/libraries
+endef
+
+TOP_MODES := func func_macoff scan_shift
+MAC_MODES := func scan_shift
+MODE_SDC_SCRIPTS := flow/common/mode_sdc.tcl flow/common/kit_libraries.tcl
+
+$(TOP_STAMPS)/sdc.done: $(MODE_SDC_SCRIPTS) $(TOP_MODES:%=constraints/kabru_mte_%.sdc) $(TOP_STAMPS)/final.done
+	$(call mode_sdc,kabru_mte,$(TOP_RESULTS),$(TOP_MODES),$(KABRU_MAC_VIEWS)/kabru_mac_slow.lib,$(TOP_WORK)/sdc)
+	touch $@
+
+$(MAC_STAMPS)/sdc.done: $(MODE_SDC_SCRIPTS) $(MAC_MODES:%=constraints/kabru_mac_%.sdc) $(MAC_STAMPS)/final.done
+	$(call mode_sdc,kabru_mac,$(MAC_RESULTS),$(MAC_MODES),,$(MAC_WORK)/sdc)
+	touch $@
+
+# The one SPEF of each level serves every corner, since the kit has one set of extraction rules.
+# The integration notes go with the views as their README.
+.PHONY: handoff handoff-check
+handoff: $(TOP_STAMPS)/views.done $(TOP_STAMPS)/sdc.done $(MAC_STAMPS)/views_final.done $(MAC_STAMPS)/sdc.done
 	rm -rf $(HANDOFF)
 	mkdir -p $(HANDOFF)/kabru_mte $(HANDOFF)/kabru_mac
 	for kind in gds v spef; do cp $(TOP_RESULTS)/6_final.$$kind $(HANDOFF)/kabru_mte/kabru_mte.$$kind; done
-	cp $(TOP_WORK)/views/kabru_mte.lef $(TOP_WORK)/views/kabru_mte_*.lib $(TOP_WORK)/views/kabru_mte_*.sdc upf/kabru_mte.upf \
+	cp $(TOP_WORK)/views/kabru_mte.lef $(TOP_WORK)/views/kabru_mte_*.lib $(TOP_WORK)/sdc/kabru_mte_*.sdc upf/kabru_mte.upf \
 		$(HANDOFF)/kabru_mte/
 	for kind in gds v spef; do cp $(MAC_RESULTS)/6_final.$$kind $(HANDOFF)/kabru_mac/kabru_mac.$$kind; done
-	cp $(MAC_WORK)/views/kabru_mac.lef $(MAC_WORK)/views/kabru_mac_*.lib upf/kabru_mac.upf $(HANDOFF)/kabru_mac/
+	cp $(MAC_WORK)/views/kabru_mac.lef $(MAC_WORK)/views/kabru_mac_*.lib $(MAC_WORK)/sdc/kabru_mac_*.sdc upf/kabru_mac.upf \
+		$(HANDOFF)/kabru_mac/
+	cp $(TOP_RESULTS)/scan_chains.txt $(HANDOFF)/kabru_mte/kabru_mte_scan_chains.txt
+	cp $(MAC_RESULTS)/scan_chains.txt $(HANDOFF)/kabru_mac/kabru_mac_scan_chains.txt
+	cp doc/integration.rst $(HANDOFF)/README.rst
 	$(MAKE) --no-print-directory handoff-pins
 	ls -l $(HANDOFF)/kabru_mte $(HANDOFF)/kabru_mac
+	$(MAKE) --no-print-directory handoff-check
+
+# READ-BACK
+# Each view is read once by a tool that uses it: sta times each level's netlist, SPEF and SDC at
+# each corner in each mode, with the partition's timing model at the top, and reads the top's timing
+# models, openroad reads the abstracts and KLayout the GDS. HANDOFF may name another hand-off folder.
+handoff-check:
+	$(PYTHON_EXE) scripts/handoff_check.py --handoff $(HANDOFF) \
+		--jobs $(NUM_CORES) --out $(BUILD_DIR)/checks/handoff
 
 .PHONY: synth-top floorplan-top place-top cts-top route-top eco-top final-top early-top check-floorplan-top picture-top
 synth-top:     $(TOP_STAMPS)/synth.done

@@ -106,6 +106,28 @@ if {$pins == 0} {
   utl::error FLW 942 "post_pdn: the partition grid has no M9 VDD_MAC strap"
 }
 
+# VSS PINS
+# pdngen gives pins to the core grid's M9 straps only, so the three VSS bumps over the partition
+# would land on no VSS pin of the abstract. The partition grid's M9 VSS straps become pins as well.
+set vss_term [$block findBTerm VSS]
+if {$vss_term eq "NULL"} {
+  utl::error FLW 944 "post_pdn: the core grid gave VSS no pin"
+}
+set vss_pins 0
+foreach swire [$vss getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $m9 || ![inside $box $partition]} continue
+    set pin [odb::dbBPin_create $vss_term]
+    odb::dbBox_create $pin $m9 [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+    $pin setPlacementStatus FIRM
+    incr vss_pins
+  }
+}
+if {$vss_pins == 0} {
+  utl::error FLW 943 "post_pdn: the partition grid has no M9 VSS strap"
+}
+puts "VSS pins on the partition grid's M9 straps: $vss_pins"
+
 # CLAMP INPUTS
 # Each output of kabru_mac must reach its clamp with no cell between them, since any cell there
 # would sit on VDD with a floating input while VDD_MAC is off. The nets are held from repair.

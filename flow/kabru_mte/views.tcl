@@ -36,13 +36,7 @@ read_spef $::env(KABRU_SPEF)
 set_propagated_clock [all_clocks]
 
 # VIEWS
-# A session for a mode writes that mode's constraints as read, with every port budget resolved
-# against the built tree, in place of the views.
-if {[info exists ::env(KABRU_MODE)]} {
-  write_sdc -no_timestamp $views/kabru_mte_$::env(KABRU_MODE).sdc
-} else {
-  if {$corner eq "slow"} {
-    write_abstract_lef -bloat_occupied_layers $views/kabru_mte.lef
-  }
-  write_timing_model -library_name kabru_mte_$corner $views/kabru_mte_$corner.lib
+if {$corner eq "slow"} {
+  write_abstract_lef -bloat_occupied_layers $views/kabru_mte.lef
 }
+write_timing_model -library_name kabru_mte_$corner $views/kabru_mte_$corner.lib

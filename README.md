@@ -47,7 +47,7 @@ to 44 in the same run; the RTL is frozen and that change is not in the repositor
 | SLVT share | at most 35% of cells | 18.3% of 110,567 cells in both final netlists (17.8% at the top, 19.2% in `kabru_mac`) | signoff-clean-3 start 12, 12b85a3 |
 | port budgets | SC 445 ps, MC 555 ps, AXI4-Lite 1,000 ps outside | held by the SDC; the sdc, constrained and exceptions checks pass at both levels, and flat timing finds 165.6 ps of setup and 40.5 ps of hold or more on the paths across the partition's edge | mac-signoff-3, 7798ef8; signoff-clean-3 start 12, 12b85a3 |
 | insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 257.3 to 315.9 ps (mean 275.0), skew 58.6 ps, the partition's registers by 284.1 ps; `cfg_clk` 252.0 to 297.9 ps, skew 45.9 ps. Clock slew 61.7 ps at TT on 3 pins against sign-off's 60 ps (open) | signoff-clean-3 start 12, 12b85a3 |
-| static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` 0.16% on VDD_MAC and 0.15% on VSS against its 0.8% share; the top's VDD 1.28%, VDD_MAC 1.32% and VSS 1.613% against its 1.6% share (open: VSS 0.013 points over) | signoff-clean-3 start 12, 12b85a3 |
+| static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` 0.16% on VDD_MAC and 0.15% on VSS against its 0.8% share; the top's VDD 1.28%, VDD_MAC 1.32% and VSS 1.613% against its 1.6% share (open: VSS 0.013 points over); both levels added at 1.25 times: VDD 1.60%, VDD_MAC 1.85%, VSS 2.20% against 3% (`make check-ir-budget`) | signoff-clean-3 start 12, 12b85a3 |
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 6.48 um outside the partition | signoff-clean-3 start 12, 12b85a3 |
 | power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | no unknown in 11,359 always-on flop and SRAM output bits, 71 clamps and 12 control outputs over two power cycles, on both final netlists | signoff-clean-3 start 12, 12b85a3 |
 | scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,168 to 2,171 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists | signoff-clean-3 start 12, 12b85a3 |
@@ -61,21 +61,23 @@ Closed: the specification, interface, integration notes and design review; the M
 RTL of both levels, frozen; the bench with 12 runs, coverage and mutants on both levels; `make signoff` from a
 clean checkout through both levels (signoff-clean-3, start 12); `kabru_mac` to GDS and signed off, with its
 hand-off views (LEF and Liberty for each corner, each written in an openroad session of its own); the UPF of both
-levels; the top routed clean and through GDS, with its hand-off views in `build/handoff/` (written by the commands
-of `make handoff`); the top's LVS, DRC, equivalence, crossings, power-grid and routing checks; `clk` and
-`cfg_clk` insertion and skew over both levels; the clamp, pin-order, utilization, SLVT, scan-shift, reset and
-power-cycle checks on the final netlists; the project's own checks' selftests; `make ci` (run ci-15).
+levels; the top routed clean and through GDS, with the hand-off views of both levels in `build/handoff/`, read back
+by `make handoff-check`, which fails only on the abstract's VSS pins listed below (handoff-1); the top's LVS, DRC,
+equivalence, crossings, power-grid and routing checks; `clk` and `cfg_clk` insertion and skew over both levels; the
+clamp, pin-order, utilization, SLVT, scan-shift, reset and power-cycle checks on the final netlists; the project's
+own checks' selftests; `make ci` (run ci-15).
 
-Open: the top's setup (-60.9 ps on 613 endpoints, mostly the metadata cache's row select and merge) and its hold
-in `scan_shift` (-5.2 ps on 8 endpoints, `cfg_awvalid` to `cfg_awready`); 5 pins over the slew limit at SS; VSS
-IR drop 0.013 points over the top's share; 3 clock pins over 60 ps of slew at TT. Resistance-aware global route
-is in the flow for the next run; its detailed route reads -57.1 ps before the ECO, so it does not close timing
-alone, and the registered row select of top-route-5 is the next candidate, as an ECO. A top detailed route
-takes about an hour and 36 GB, so only one runs at a time on this machine. Global route's timing repair keeps `-max_iterations 170`, since without it
-OpenROAD crashed in pin access (signoff-clean-3); the cause of that crash was not found. `signoff/pending` lists
-each item with its figure. The cell count is about twice the estimate, and the locked planned sizes (56,000
-cells for `kabru_mac` and 44,000 for `kabru_mte`) are twice the requirements' estimates, which is listed there
-too.
+Open: the top's setup (-60.9 ps on 613 endpoints, mostly the metadata cache's row select and merge) and its hold in
+`scan_shift` (-5.2 ps on 8 endpoints, `cfg_awvalid` to `cfg_awready`); 5 pins over the slew limit at SS; VSS IR
+drop 0.013 points over the top's share; 3 clock pins over 60 ps of slew at TT; no VSS pin in the top's abstract
+under the three VSS bumps over the partition, which the flow gives from the next floorplan on (handoff-1).
+Resistance-aware global route is in the flow for the next run; its detailed route reads -57.1 ps before the ECO, so
+it does not close timing alone, and the registered row select of top-route-5 is the next candidate, as an ECO. A
+top detailed route takes about an hour and 36 GB, so only one runs at a time on this machine. Global route's timing
+repair keeps `-max_iterations 170`, since without it OpenROAD crashed in pin access (signoff-clean-3); the cause of
+that crash was not found. `signoff/pending` lists each item with its figure. The cell count is about twice the
+estimate, and the locked planned sizes (56,000 cells for `kabru_mac` and 44,000 for `kabru_mte`) are twice the
+requirements' estimates, which is listed there too.
 
 ## Use
 
@@ -89,7 +91,7 @@ gate-level checks), Python 3, with KLayout's Python module and NumPy for the pic
 | `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the verdict-bound check and the bench selftests, the top through global placement on the partition's abstract, the early sign-off run of both levels and the floorplan check |
 | `make signoff` | both levels rebuilt to GDS where their inputs changed, ECOs included, the sign-off command on each, the project's own checks and their selftests, and the hand-off views in `build/handoff/` |
 | `make final-mac`, `make final-top` | each level through routing, ECO and GDS (`NUM_CORES`, default 4); `place-*`, `cts-*`, `route-*` and `eco-*` stop earlier |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, UPF, pin order and bump map of both levels |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, UPF, pin order, scan chains and bump map of both levels, then `make handoff-check`, which reads each view back in sta, OpenROAD and KLayout |
 | `make early-mac`, `make early-top` | `signoff run --early` on the placed database |
 | `make check-floorplan-top` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed top |
 | `make check-verdict-bound` | every bench run on the RTL with an assertion bound into the design on each verdict of a color lookup that hits, and its latency histogram |
@@ -107,7 +109,7 @@ gate-level checks), Python 3, with KLayout's Python module and NumPy for the pic
 | `tests/cases/` | generated vectors and bad inputs for the project's own checks |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | flow configuration and hooks (floorplan, power grid, scan swap and stitch, clock tree), the bump map |
-| `scripts/` | the project's own checks: floorplan, clamps, pin order, flat timing and clock tree, utilization, SLVT share, the verdict bound on the RTL, and the gate-level scan-shift, reset and power-cycle simulations |
+| `scripts/` | the project's own checks: floorplan, clamps, pin order, flat timing and clock tree, utilization, SLVT share, the verdict bound on the RTL, the IR drop of both levels, the hand-off read-back, and the gate-level scan-shift, reset and power-cycle simulations |
 | `upf/` | the power intent of both levels |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | the specification, the interface, the integration notes and the design review |
