@@ -71,5 +71,5 @@ top-route-5,kabru_mte,5_1_grt,0.015,0,10.02,0,,9479.17,,2aa14f3,the flow's globa
 top-route-5,kabru_mte,5_1_grt,0.862,0,10.04,0,,9404.1,,12b85a3+rtl,uncommitted registered row select in the metadata cache with resistance-aware global route at 4 threads: repair from -32.9 ps on 44 endpoints
 ci-15,kabru_mte,3_3_place_gp,,,,,,,,2aa14f3,.ci/run from a fresh clone with an empty HOME in 16.8 min beside a top detailed route: every step passed
 top-route-5,kabru_mte,5_2_route,-57.08,,-1.39,0,0,,,2aa14f3,detailed route of the resistance-aware global route at 12 threads: clean in 63 min at 35.3 GB; extracted wires read by the ECO's check: 70 slew faults; ECO not run
-top-route-6,kabru_mte,3_place,5.32,0,,,,,67817,0f0399d,closure RTL (rtl-closure-1) built from synthesis at 4 threads: placement timed with the layer RC and estimate_parasitics -placement
-top-route-6,kabru_mte,5_1_grt,,,,300,,,,0f0399d,global route failed (GRT-0116) with overflow 300 (M6 175 M4 77 M2 45) after 30 extra iterations; wire 1319727 um against 1136332 in top-route-5
+top-route-6,kabru_mte,3_place,5.32,0,,,,,67817,4d8df34,closure RTL (rtl-closure-1) built from synthesis at 4 threads: placement timed with the layer RC and estimate_parasitics -placement
+top-route-6,kabru_mte,5_1_grt,,,,300,,,,4d8df34,global route failed (GRT-0116) with overflow 300 (M6 175 M4 77 M2 45) after 30 extra iterations; wire 1319727 um against 1136332 in top-route-5

@@ -1,7 +1,7 @@
 top-route-6: the closure RTL at global route
 ============================================
 
-The top was built from synthesis on the RTL of rtl-closure-1 with the flow of commit 0f0399d (the clock buffer for
+The top was built from synthesis on the RTL of rtl-closure-1 with the flow of commit 4d8df34 (the clock buffer for
 each SRAM of top-cts-7, and the power grid before top-grid-2), four threads, the partition's views of
 signoff-clean-3. The question was whether the registered row select of design review F3 still cuts the failing
 endpoints at global route, as it did in top-route-5 (446 to 44), with the new acceptance, retry and reorder logic
