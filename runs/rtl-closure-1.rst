@@ -42,6 +42,8 @@ The last runs, on the final RTL of this record::
     PASS  coverage     5 of 5 items passed, 45 s
     PASS  mutants      2 of 2 items passed, 313 s
 
+Coverage and mutants ran at commit 5330904, before run verdict gained case C1, and the other lines at be82933.
+
 .. list-table::
    :header-rows: 1
 

@@ -18,66 +18,76 @@ flat, so a cell without a register's or macro's name takes the unit of the neare
 
 ## Status
 
-`make signoff` has run from a clean checkout through both levels (run signoff-clean-3, start 12, commit 12b85a3).
-`kabru_mac` is **signed off** (SIGNOFF PASS) at +119.0 ps setup and +10.2 ps hold. The top `kabru_mte` is **not
-signed off**: it routed clean and passed 24 of the command's 28 checks that apply, LVS, DRC, equivalence and
-crossings among them, but setup misses by 60.9 ps at SS on 613 endpoints, hold by 5.2 ps at FF in `scan_shift`,
-5 pins break the slew limit at SS, VSS drops 1.613% against the top's 1.6% share, and 3 clock pins reach 61.7 ps
-of slew at TT against 60 ps. The project's own checks pass on the final netlists but for flat timing, which
-finds the same misses: `clk` now meets its insertion cap and skew over both levels (315.9 ps and 58.6 ps).
+`make signoff` last ran from a clean checkout through both levels in run signoff-clean-3 (start 12, commit
+12b85a3). `kabru_mac` is **signed off** (SIGNOFF PASS) at +119.0 ps setup and +10.2 ps hold, and its RTL has not
+changed since. The top `kabru_mte` is **not signed off**. In that run it routed clean and passed 24 of the
+command's 28 checks that apply, but missed setup by 60.9 ps at SS on 613 endpoints, hold by 5.2 ps at FF in
+`scan_shift`, slew on 5 pins at SS, VSS IR drop by 0.013 points and clock-pin slew on 3 pins at TT.
 
-The worst paths are the metadata cache's row select and merge, whose routed wires are far slower than the
-placement's estimate. Timed on its own routes, resistance-aware global route ends at +0.015 ps where the clean run's
-ended at -48.8 ps, and the flow now uses it (run top-route-5, commit 2aa14f3). Routed in detail, its
-extracted wires read -57.1 ps before the ECO, where the clean run's read -86.4 ps; its ECO and sign-off have
-not run. A registered row select in the RTL cut the failing endpoints at global route from 446
-to 44 in the same run; the RTL is frozen and that change is not in the repository. The RTL is frozen at commit
-8abd23b, and the die outline is fixed with it at 210.006 um by 272.16 um.
+Since then the top's RTL was changed after freeze, with reasons from the review of that run (design review F1 to
+F3): every verdict on a metadata hit now comes within six edges of acceptance, with no exception, the lanes take
+the key from a working copy that a configuration reset alone cannot clear under an open MAC request, and the
+metadata row select is registered (run rtl-closure-1). The bench passes all 15 items with the same line rates,
+and a checker bound into the RTL times 4165 verdicts on hits over all 12 runs, worst 6 edges. The flow gained a
+clock buffer for each SRAM (top-cts-7: worst clock-pin slew 40.2 ps at SS at the clock-tree stage), an M8 grid
+every 10 um over the partition (top-grid-2: VSS 1.41% with SRAM power, as an estimate on the old layout), SRAM
+power in the IR analysis, and read-back of every hand-off view (handoff-1).
+
+The new RTL has not been routed: its global route stopped with an overflow of 300 after 30 extra iterations, with
+16% more wire than the registered select alone gave, mostly on M6 over the metadata rows (top-route-6). Its
+timing, and every sign-off figure of the top below that rests on signoff-clean-3, therefore belongs to the RTL
+before the change. The die outline stays fixed at 210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open), after its ECO took them from -86.4 ps and -7.0 ps. Resistance-aware global route ends at +0.015 ps on its own routes and -57.1 ps on the extracted wires of its detailed route, before any ECO | signoff-clean-3 start 12, 12b85a3; top-route-5, 2aa14f3 |
-| tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles | mac-signoff-3 bench, 7798ef8 |
-| MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | mac-signoff-3 bench, 7798ef8 |
-| tag-check verdict | at most 6 cycles after acceptance | the response is offered exactly at the 7th edge when nothing older is pending, which puts the verdict register at the 4th edge; checked in every run | mac-signoff-3 bench, 7798ef8 |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL has not reached timing at global route, which stops with an overflow of 300 (open) | signoff-clean-3 start 12, 12b85a3; top-route-6, 4d8df34 |
+| tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates (TAG_WRITE, WRITE_TAG) about 2.5, since each closes acceptance for a cycle | rtl-closure-1 bench, be82933 |
+| MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-closure-1 bench, be82933 |
+| tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4165 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions | rtl-closure-1, `make check-verdict-bound`, be82933 |
 | lanes | 4 to 8, planned 6 | 6 | |
-| instances | about 50,000, 28,000 in the lanes | 37,213 in `kabru_mac` and 63,434 at the top after synthesis; 39,757 and 70,810 in the final netlists (open: well above the estimate) | signoff-clean-3 start 12, 12b85a3 |
+| instances | planned 38,000 in `kabru_mac` and 64,000 at the top (the first synthesis; the requirements estimated 50,000 with 28,000 in the lanes) | after synthesis 37,213 in `kabru_mac` and 67,817 at the top with the closure RTL (63,434 before it); 39,757 and 70,810 in the final netlists of signoff-clean-3 | top-route-6, 4d8df34; signoff-clean-3 start 12, 12b85a3 |
 | starting utilization | 53% | 52.7% by the plan's count at the floorplan, 55.3% final (62.0% and 63.8% as the tools count at the top with `kabru_mac` as a box, 54.3% and 58.5% in `kabru_mac`) | signoff-clean-3 start 12, 12b85a3 |
 | outline | about 1.3 times as tall as wide | die 210.006 x 272.16 um, `kabru_mac` 114.804 x 90.18 um, fixed at RTL freeze | top-place-7, 49f0aad |
 | SLVT share | at most 35% of cells | 18.3% of 110,567 cells in both final netlists (17.8% at the top, 19.2% in `kabru_mac`) | signoff-clean-3 start 12, 12b85a3 |
 | port budgets | SC 445 ps, MC 555 ps, AXI4-Lite 1,000 ps outside | held by the SDC; the sdc, constrained and exceptions checks pass at both levels, and flat timing finds 165.6 ps of setup and 40.5 ps of hold or more on the paths across the partition's edge | mac-signoff-3, 7798ef8; signoff-clean-3 start 12, 12b85a3 |
-| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 257.3 to 315.9 ps (mean 275.0), skew 58.6 ps, the partition's registers by 284.1 ps; `cfg_clk` 252.0 to 297.9 ps, skew 45.9 ps. Clock slew 61.7 ps at TT on 3 pins against sign-off's 60 ps (open) | signoff-clean-3 start 12, 12b85a3 |
-| static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` 0.16% on VDD_MAC and 0.15% on VSS against its 0.8% share; the top's VDD 1.28%, VDD_MAC 1.32% and VSS 1.613% against its 1.6% share (open: VSS 0.013 points over); both levels added at 1.25 times: VDD 1.60%, VDD_MAC 1.85%, VSS 2.20% against 3% (`make check-ir-budget`) | signoff-clean-3 start 12, 12b85a3 |
+| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 257.3 to 315.9 ps (mean 275.0), skew 58.6 ps, the partition's registers by 284.1 ps; `cfg_clk` 252.0 to 297.9 ps, skew 45.9 ps. Clock slew 61.7 ps at TT on 3 pins against sign-off's 60 ps (open); with a buffer for each SRAM the clock-tree stage gives at worst 40.2 ps at SS and 34.8 ps at TT, not yet routed | signoff-clean-3 start 12, 12b85a3; top-cts-7, 4d8df34 |
+| static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` 0.16% on VDD_MAC and 0.15% on VSS against its 0.8% share; the top's VDD 1.28%, VDD_MAC 1.32% and VSS 1.613% against its 1.6% share (open: VSS 0.013 points over); both levels added at 1.25 times: VDD 1.60%, VDD_MAC 1.85%, VSS 2.20% against 3% (`make check-ir-budget`). With M8 every 10 um over the partition and SRAM power counted, estimated on that layout: VSS 1.41%, VDD 1.53%, VDD_MAC 0.97% | signoff-clean-3 start 12, 12b85a3; top-grid-2, 5b44135 |
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 6.48 um outside the partition | signoff-clean-3 start 12, 12b85a3 |
 | power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | no unknown in 11,359 always-on flop and SRAM output bits, 71 clamps and 12 control outputs over two power cycles, on both final netlists | signoff-clean-3 start 12, 12b85a3 |
 | scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,168 to 2,171 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists | signoff-clean-3 start 12, 12b85a3 |
-| coverage | 90% of lines and branches | `kabru_mte` 99.6% and 99.4% (two exclusions with reasons), `kabru_mac` 100% | mac-signoff-3, 7798ef8 |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 and 19, `kabru_mac` 30 and 17 | mac-signoff-3, 7798ef8 |
+| coverage | 90% of lines and branches | `kabru_mte` 99.5% and 99.4% (two exclusions with reasons), `kabru_mac` 100% | rtl-closure-1, 5330904; mac-signoff-3, 7798ef8 |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 and 18 (survivor 94 is caught by `make check-verdict-closure-selftest`), `kabru_mac` 30 and 17 | rtl-closure-1, 5330904; mac-signoff-3, 7798ef8 |
 
 The top's figures rest on its extracted wires, and on the kit's fakeram views, which have one timing table for
 every corner.
 
-Closed: the specification, interface, integration notes and design review; the Murphi models (`make model`); the
-RTL of both levels, frozen; the bench with 12 runs, coverage and mutants on both levels; `make signoff` from a
-clean checkout through both levels (signoff-clean-3, start 12); `kabru_mac` to GDS and signed off, with its
-hand-off views (LEF and Liberty for each corner, each written in an openroad session of its own); the UPF of both
-levels; the top routed clean and through GDS, with the hand-off views of both levels in `build/handoff/`, read back
-by `make handoff-check`, which fails only on the abstract's VSS pins listed below (handoff-1); the top's LVS, DRC,
-equivalence, crossings, power-grid and routing checks; `clk` and `cfg_clk` insertion and skew over both levels; the
-clamp, pin-order, utilization, SLVT, scan-shift, reset and power-cycle checks on the final netlists; the project's
-own checks' selftests; `make ci` (run ci-15).
+Closed: the specification, interface, integration notes and design review (with the rows of the closure changes
+and their review); the Murphi models (`make model`); the RTL of both levels, with the closure changes at the top;
+the bench with 12 runs, coverage and mutants on both levels, and the verdict-bound check on the RTL with its
+selftests; `make signoff` from a clean checkout through both levels (signoff-clean-3, start 12); `kabru_mac` to
+GDS and signed off, with its hand-off views; the UPF of both levels; the hand-off of both levels with every view
+read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build); the IR budget over both levels
+(`make check-ir-budget`); `make ci` (run ci-16).
 
-Open: the top's setup (-60.9 ps on 613 endpoints, mostly the metadata cache's row select and merge) and its hold in
-`scan_shift` (-5.2 ps on 8 endpoints, `cfg_awvalid` to `cfg_awready`); 5 pins over the slew limit at SS; VSS IR
-drop 0.013 points over the top's share; 3 clock pins over 60 ps of slew at TT; no VSS pin in the top's abstract
-under the three VSS bumps over the partition, which the flow gives from the next floorplan on (handoff-1).
-Resistance-aware global route is in the flow for the next run; its detailed route reads -57.1 ps before the ECO, so
-it does not close timing alone, and the registered row select of top-route-5 is the next candidate, as an ECO. A
-top detailed route takes about an hour and 36 GB, so only one runs at a time on this machine. Global route's timing
-repair keeps `-max_iterations 170`, since without it OpenROAD crashed in pin access (signoff-clean-3); the cause of
-that crash was not found. `signoff/pending` lists each item with its figure. The cell count is about twice the
-estimate, and the locked planned sizes (56,000 cells for `kabru_mac` and 44,000 for `kabru_mte`) are twice the
-requirements' estimates, which is listed there too.
+Open, each with its figure in `signoff/pending`:
+
+- The top's timing on the closure RTL. Global route stops with an overflow of 300 (M6 175, M4 77, M2 45), mostly
+  the metadata macros' read data crossing the east pair channel, with 16% more wire than the registered select
+  alone (top-route-6). Two probes on its clock-tree database ask whether more extra iterations or less reserve on
+  M4 to M7 clear it. On the RTL before the change, the routed top missed setup by 60.9 ps and hold in
+  `scan_shift` by 5.2 ps (signoff-clean-3).
+- Hold in `scan_shift` and slew at every corner: the ECO stage is to repair both against each mode and corner on
+  the extracted wires; not yet run on a routed top.
+- Clock-pin slew at TT and VSS IR drop: the clock buffer for each SRAM and the grid of top-grid-2 meet their
+  limits as estimates, but no top built with them has been routed and signed off.
+- The top's hand-off abstract lacks the VSS pins under the three VSS bumps over the partition; the flow now makes
+  them, from the top's next floorplan on.
+- SRAM power is counted twice in the IR analysis: the kit's fakeram Liberty charges every macro 2.42 mW on its
+  clock pin whether accessed or not, and `power.macro_mw` adds 3 mW times the access rate on top, as the
+  specification's power section states. The drop meets its shares even so.
+- Global route's timing repair keeps `-max_iterations 170`, since without it OpenROAD crashed in pin access
+  (signoff-clean-3); the cause of that crash was not found. A top detailed route takes about an hour and 36 GB,
+  so only one runs at a time on this machine.
 
 ## Use
 
