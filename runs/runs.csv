@@ -73,3 +73,4 @@ ci-15,kabru_mte,3_3_place_gp,,,,,,,,2aa14f3,.ci/run from a fresh clone with an e
 top-route-5,kabru_mte,5_2_route,-57.08,,-1.39,0,0,,,2aa14f3,detailed route of the resistance-aware global route at 12 threads: clean in 63 min at 35.3 GB; extracted wires read by the ECO's check: 70 slew faults; ECO not run
 top-route-6,kabru_mte,3_place,5.32,0,,,,,67817,4d8df34,closure RTL (rtl-closure-1) built from synthesis at 4 threads: placement timed with the layer RC and estimate_parasitics -placement
 top-route-6,kabru_mte,5_1_grt,,,,300,,,,4d8df34,global route failed (GRT-0116) with overflow 300 (M6 175 M4 77 M2 45) after 30 extra iterations; wire 1319727 um against 1136332 in top-route-5
+ci-16,kabru_mte,3_3_place_gp,,,,,,,,9920534,.ci/run from a fresh clone with an empty HOME in 14.8 min beside two global-route probes: every step passed
