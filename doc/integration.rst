@@ -82,7 +82,8 @@ own IR check stays open. The drops are solved at the power of the workload run (
 of it in ``kabru_mac``), with SRAM power as the kit's fakeram views give it, so they are estimates. Since that
 run the grid over the partition has M8 straps every 10 um, which on the same routed layout drops VSS 5.8 mV at
 the partition's pins where it dropped 11.3 mV, and sign-off adds the SRAMs' access power. Neither has been
-judged by sign-off on a layout of its own yet.
+judged by sign-off on a layout of its own yet. Estimated with both, on that layout with its grid replaced, the
+sums at 1.25 times are 1.92% on VDD, 1.41% on VDD_MAC and 1.95% on VSS (run top-grid-2).
 
 Lane power sequence
 -------------------

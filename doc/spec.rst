@@ -771,6 +771,11 @@ and 0.524 mW to each 64x28, 15.2 mW in all. That comes on top of the kit's Liber
 2.42 mW on its clock pin at 900 MHz whether it is accessed or not, and 0.13 mW of leakage. SRAM power is so
 counted twice, 51.2 mW in all, which errs on the safe side for IR drop.
 
+With that power and the grid of run top-grid-2, estimated on the routed layout of signoff-clean-3 with its grid
+replaced, the drops of both levels added at 1.25 times the power come to 1.92% on VDD, 1.41% on VDD_MAC and
+1.95% on VSS, against the 3% limit. The partition's own figures are those of its sign-off (0.16% on VDD_MAC and
+0.15% on VSS at the workload's power). No top built with this grid has been signed off yet.
+
 Clock tree
 ----------
 
