@@ -74,3 +74,6 @@ top-route-5,kabru_mte,5_2_route,-57.08,,-1.39,0,0,,,2aa14f3,detailed route of th
 top-route-6,kabru_mte,3_place,5.32,0,,,,,67817,4d8df34,closure RTL (rtl-closure-1) built from synthesis at 4 threads: placement timed with the layer RC and estimate_parasitics -placement
 top-route-6,kabru_mte,5_1_grt,,,,300,,,,4d8df34,global route failed (GRT-0116) with overflow 300 (M6 175 M4 77 M2 45) after 30 extra iterations; wire 1319727 um against 1136332 in top-route-5
 ci-16,kabru_mte,3_3_place_gp,,,,,,,,9920534,.ci/run from a fresh clone with an empty HOME in 14.8 min beside two global-route probes: every step passed
+top-route-6,kabru_mte,5_1_grt,,,,979,,,,4d8df34,probe: the same clock-tree database with 60 extra iterations: 979 after 20; stopped at 24
+top-route-6,kabru_mte,5_1_grt,,,,1109,,,,4d8df34,probe: the same without resistance-aware route: the same overflow as the run through iteration 10; stopped
+top-route-6,kabru_mte,5_1_grt,1.706,0,10.02,0,,,,4d8df34+edit,probe: the same with 10% reserve on M4 to M7: no overflow after 22 iterations; repair from -27.9 ps on 275 endpoints

@@ -53,6 +53,35 @@ signoff-clean-3, 19 in top-route-5), no longer fits.
 A second build with the power grid of top-grid-2 ran beside it and gave the same overflow at every report up to
 iteration 20, as expected from a change on M8 over the partition alone, so it was stopped.
 
-Not reached: timing at global route, detailed route, ECO and sign-off on the closure RTL. Two probes on this
-run's clock-tree database, one with 60 extra iterations and one with 10% instead of 15% reserve on M4 to M7, ask
-whether the overflow is a matter of convergence or of capacity (records below when they end).
+Probes
+------
+
+Three probes ran the global-route stage again on this run's clock-tree database, four threads each, to tell a
+route that needs more iterations from one short of capacity:
+
+.. list-table::
+   :header-rows: 1
+
+   * - probe
+     - overflow at extra iterations 5, 10, 15, 20
+     - end
+   * - 60 extra iterations
+     - 2008, 1109, 667, 979
+     - stopped at iteration 24 to free the machine
+   * - without resistance-aware route
+     - 2008, 1109
+     - stopped after iteration 10, the same as this run so far
+   * - 10% instead of 15% reserve on M4 to M7
+     - 669, 234, 12, 1
+     - no overflow after 22 iterations, 1,197,840 um of wire
+
+The overflow therefore comes from capacity on M4 to M7 and not from the resistance-aware route or the number of
+iterations. On the probe with 10% reserve the stage's timing repair started from -27.9 ps on 275 endpoints, worst
+``u_core.u_sc_link.skid_data[57]``, and ended at +1.71 ps of setup and +10.0 ps of hold::
+
+       0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |  -27.928 |   -11078.0 |    -2627.4 |    275 | u_core.u_sc_link.skid_data\[57\]$
+    final |       2 |      40 |        0 |      0 |     0 |    -0.0% |    1.706 |   -10971.1 |        0.0 |      0 | u_core.u_meta_cache.u_meta_data_1_0.u_macro/addr_in[0]
+
+The metadata cache's row select and merge, the worst paths of signoff-clean-3, no longer lead the list. The flow
+now keeps 10% of M4 to M7 (``flow/kabru_mte/fastroute.tcl``). Less reserve leaves the detailed router less room on
+the layers over the macros, and no detailed route has run on it yet.
