@@ -162,8 +162,9 @@ the cycle before, and ready is low after a cycle in which
 
 The lane result slot closes acceptance on its own terms (see `Lane result slot`_). A request taken at the edge
 before ready falls can find one slot ahead of it for one extra cycle, the second lookup of a request with both
-enables, and it can wait for row writes of its own, which come from the requests ahead of it at no more than
-two successive edges. Its verdict is therefore registered at the sixth edge at the latest.
+enables, and it can wait for row writes of its own. The closures above keep its verdict at the sixth edge at the
+latest. This rests on the cases worked through in the design review (C1) and on the verdict-bound check, which
+times every verdict on a hit in every bench run; it is not proven formally.
 
 READ and WRITE streams in a region with TAG_EN keep one line every 2 cycles, since they write no rows and a
 line takes two cycles of the links anyway. A request with both enables closes acceptance for two cycles, well
