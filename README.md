@@ -37,12 +37,16 @@ The new RTL's first global route stopped with an overflow of 300 after 30 extra 
 than the registered select alone gave, mostly on M6 over the metadata rows. Probes showed a shortage of capacity,
 so global route now keeps 10% of M4 to M7 instead of 15%: the overflow clears in 22 iterations, and the stage's
 timing repair ends at +1.71 ps setup and +10.0 ps hold, from -27.9 ps on 275 endpoints, with the metadata
-cache's row select no longer among the worst paths (top-route-6). The new RTL has not been routed in detail, so
-every sign-off figure of the top below that rests on signoff-clean-3 belongs to the RTL before the change. The die outline stays fixed at 210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
+cache's row select no longer among the worst paths (top-route-6). Routed in detail, the new RTL leaves one M3
+spacing fault at a metadata macro's edge, and its extracted wires read -74.2 ps setup on 288 endpoints, -10.7 ps
+hold and 153 slew faults before any ECO (top-route-7). The bypass row is no longer among them; the worst now run
+from the new reorder stage to the line buffer's entry state, to the line macros' write data, and from the row
+select through the field select. No ECO, finish or sign-off has run on it, so every sign-off figure of the top
+below that rests on signoff-clean-3 belongs to the RTL before the change. The die outline stays fixed at 210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL at global route +1.71 ps setup and +10.0 ps hold on the route's estimate, not yet routed in detail (open) | signoff-clean-3 start 12, 12b85a3; top-route-6 probe, 4d8df34 with 10% reserve |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL at global route +1.71 ps setup and +10.0 ps hold on the route's estimate; routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO (open) | signoff-clean-3 start 12, 12b85a3; top-route-6 probe and top-route-7, 4d8df34 with 10% reserve |
 | tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates (TAG_WRITE, WRITE_TAG) about 2.5, since each closes acceptance for a cycle | rtl-closure-1 bench, be82933 |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-closure-1 bench, be82933 |
 | tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4165 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions | rtl-closure-1, `make check-verdict-bound`, be82933 |
@@ -74,9 +78,11 @@ read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build);
 Open, each with its figure in `signoff/pending`:
 
 - The top's timing on the closure RTL. With 10% reserve on M4 to M7 global route has no overflow and ends at
-  +1.71 ps setup (top-route-6), but no detailed route, ECO or sign-off has run on it, and less reserve leaves the
-  detailed router less room over the macros. On the RTL before the change, the routed top missed setup by 60.9 ps
-  and hold in `scan_shift` by 5.2 ps (signoff-clean-3).
+  +1.71 ps setup (top-route-6), and the detailed route leaves one M3 spacing fault and reads -74.2 ps setup,
+  -10.7 ps hold and 153 slew faults on the extracted wires (top-route-7). The next causes to address are the
+  reorder stage's done event, which should leave a register, the field select after the row merge, and the ECO's
+  repair on the extracted wires. On the RTL before the change, the routed top missed setup by 60.9 ps and hold in
+  `scan_shift` by 5.2 ps (signoff-clean-3).
 - Hold in `scan_shift` and slew at every corner: the ECO stage is to repair both against each mode and corner on
   the extracted wires; not yet run on a routed top.
 - Clock-pin slew at TT and VSS IR drop: the clock buffer for each SRAM and the grid of top-grid-2 meet their
