@@ -78,3 +78,4 @@ top-route-6,kabru_mte,5_1_grt,,,,979,,,,4d8df34,probe: the same clock-tree datab
 top-route-6,kabru_mte,5_1_grt,,,,1109,,,,4d8df34,probe: the same without resistance-aware route: the same overflow as the run through iteration 10; stopped
 top-route-6,kabru_mte,5_1_grt,1.706,0,10.02,0,,,,4d8df34+edit,probe: the same with 10% reserve on M4 to M7: no overflow after 22 iterations; repair from -27.9 ps on 275 endpoints
 top-route-7,kabru_mte,5_2_route,-74.21,-6851.14,-10.71,0,1,36618,,4d8df34+edit,detailed route of top-route-6's probe with 10% reserve on M4 to M7 at 12 threads: 61 min at 37.2 GB; 1 M3 spacing fault at u_meta_data_3_0; 153 slew faults on the extracted wires; 288 failing endpoints
+ci-17,kabru_mte,3_3_place_gp,,,,,,,,d26c0be,.ci/run from a fresh clone with an empty HOME in 13.8 min: every step passed
