@@ -43,6 +43,26 @@ cp $(2)/3_1_place_gp_skip_io.odb $(2)/3_2_place_iop.odb
 $(1) do-3_3_place_gp do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
 endef
 
+# ECO STEPS
+# The routed wires are extracted once. Each mode of the level is then checked at each corner in a
+# session of its own, as sign-off times them, and each check writes its mode's constraints with the
+# reference pins of its corner. Where one of them breaks a limit, the
+# ECO repairs every mode at every corner in one session. $(1) is the level's ORFS command, $(2)
+# its results, $(3) its modes.
+ECO_CORNERS := slow typical fast
+define orfs_eco
+rm -f $(2)/5_4_eco_needed_*
+$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
+for mode in $(3); do for corner in $(ECO_CORNERS); do \
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$${mode}_$${corner} \
+		KABRU_MODES=$${mode} KABRU_ECO_CORNERS=$${corner} || exit 1; \
+done; done
+if grep -qx 1 $(2)/5_4_eco_needed_*; then \
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco KABRU_MODES='$(3)' KABRU_ECO_CORNERS='$(ECO_CORNERS)'; \
+else cp $(2)/5_3_fillcell.odb $(2)/5_route.odb; fi
+endef
+ECO_SCRIPTS := flow/common/kit_libraries.tcl flow/common/eco_load.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/eco.tcl
+
 # ==============================================================================
 # KABRU_MAC
 # ==============================================================================
@@ -77,7 +97,8 @@ $(MAC_STAMPS)/route.hash: FORCE
 	$(call update_stamp,$@,$(call config_section,$(MAC_CONFIG),ROUTING))
 
 $(MAC_STAMPS)/eco.hash: FORCE
-	$(call update_stamp,$@,cat flow/common/eco_check.tcl flow/common/eco.tcl)
+	$(call update_stamp,$@,cat $(ECO_SCRIPTS) $(foreach mode,$(MAC_MODES),constraints/kabru_mac_$(mode).sdc); \
+		$(call config_section,$(MAC_CONFIG),ECO); echo '$(MAC_MODES) $(ECO_CORNERS)')
 
 $(MAC_STAMPS)/final.hash: FORCE
 	$(call update_stamp,$@,$(call config_section,$(MAC_CONFIG),FINISH))
@@ -113,10 +134,7 @@ $(MAC_STAMPS)/route.done: $(MAC_STAMPS)/route.hash $(MAC_STAMPS)/cts.done
 # repaired on them and only the touched nets are routed again. Otherwise the routed and filled
 # database stands as it is.
 $(MAC_STAMPS)/eco.done: $(MAC_STAMPS)/eco.hash $(MAC_STAMPS)/route.done
-	$(MAC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
-	if [ "$$(cat $(MAC_RESULTS)/5_4_eco_needed)" = 1 ]; then \
-		$(MAC_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-	else cp $(MAC_RESULTS)/5_3_fillcell.odb $(MAC_RESULTS)/5_route.odb; fi
+	$(call orfs_eco,$(MAC_ORFS),$(MAC_RESULTS),$(MAC_MODES))
 	touch $@
 
 $(MAC_STAMPS)/final.done: $(MAC_STAMPS)/final.hash $(MAC_STAMPS)/eco.done

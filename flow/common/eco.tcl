@@ -1,26 +1,29 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
-
-# CONSTRAINTS
-# Port budgets count from the built tree, as in the clock tree step.
-set ::clock_tree_built 1
-source $::env(KABRU_FLOW_SDC)
-set_propagated_clock [all_clocks]
+source [file join [file dirname [info script]] eco_load.tcl]
 
 # EXTRACTED PARASITICS
-# The check ahead of this stage extracted the routed wires in a session of its own, and the
-# repairs work from them. ASAP7 has one set of rules, so one SPEF serves both corners. The SPEF
-# covers only the nets that exist now. A net that a repair makes would have no wire at all, and
-# the resizer once put a delay cell alone on a 172 um net that way (top-final-1). The placement's
-# Steiner estimate is therefore made first: the SPEF replaces it on every net that it holds, and
-# new nets get the estimate.
+# The routed wires were extracted in a session of their own ahead of the checks, and the repairs
+# work from them. The SPEF covers only the nets that exist now. A net that a repair makes
+# would have no wire at all, and the resizer once put a delay cell alone on a 172 um net that way
+# (top-final-1). The placement's Steiner estimate is therefore made first: the SPEF replaces it
+# on every net that it holds, and new nets get the estimate.
 estimate_parasitics -placement
-read_spef $::env(RESULTS_DIR)/5_4_eco_check.spef
+read_extracted $::env(RESULTS_DIR)/5_4_eco_check.spef
 
-puts "ECO before repair"
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max
-report_worst_slack -min
+# CONSTRAINTS
+# Every mode at every corner, each scene with its mode's constraints as the check at its corner
+# wrote them. The ECO of signoff-clean-3 timed func alone, on extracted wires at the slow corner
+# only, and left hold in scan_shift at -5.2 ps on 8 endpoints and 20 and 30 pins over the slew
+# limit at the typical and fast corners. set_mode does not switch to a mode that already has
+# scenes in this version of OpenSTA, and read_sdc reads into the mode of the command scene, so
+# each scene is made the command scene for its own.
+foreach scene $eco_scenes {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  read_sdc $::env(RESULTS_DIR)/5_4_eco_$scene.sdc
+}
+sta::set_cmd_scene [sta::find_scene [lindex $eco_scenes 0]]
+
+report_scenes "ECO before repair"
 
 # RECORD
 # Every cell's footprint and place are noted, to find what the repairs changed. The kit's threshold
@@ -59,11 +62,15 @@ foreach net [$block getNets] {
 # Slew and capacitance get a margin of 15%, and setup and hold 10 ps. Hold inside the partition reads
 # a few picoseconds worse in flat timing than alone. Fill is taken out first, so that new buffers
 # find room. No incremental global route is open during the repairs: with the Steiner estimate
-# in place, repair_timing stopped in it with GRT-0703 (top-final-1).
+# in place, repair_timing stopped in it with GRT-0703 (top-final-1). Each repair works on every
+# scene at once, and a hold buffer goes in only where the setup slack of every scene keeps its
+# margin.
 remove_fillers
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -verbose
-repair_timing -hold -hold_margin 10 -verbose
+repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose
+
+report_scenes "ECO after repair"
 
 # LEGALIZE
 # Cells that the repairs left alone are locked, so that only new and resized cells move and the
@@ -258,8 +265,5 @@ orfs_write_db $::env(RESULTS_DIR)/5_route.odb
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_after.spef
-puts "ECO after repair"
-report_check_types -max_slew -max_capacitance -violators
-report_worst_slack -max
-report_worst_slack -min
+read_extracted $::env(RESULTS_DIR)/5_4_eco_after.spef
+report_scenes "ECO after route"

@@ -1,28 +1,27 @@
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_3_fillcell.odb 5_route.sdc
+source [file join [file dirname [info script]] eco_load.tcl]
+read_extracted $::env(RESULTS_DIR)/5_4_eco_check.spef
 
-# Port budgets count from the built tree, as in the clock tree step.
+# CONSTRAINTS
+# One mode at one corner, as sign-off times them. The constraints are read after the extracted
+# wires, so that the port budgets count from the tree's mean arrival on them at this corner, and
+# from the built tree, as in the clock tree step. The ECO reads them as written here, with their
+# reference pins.
+set scene [lindex $eco_scenes 0]
 set ::clock_tree_built 1
-source $::env(KABRU_FLOW_SDC)
+read_sdc [file join [file dirname $::env(KABRU_FLOW_SDC)] $::env(DESIGN_NAME)_$::env(KABRU_MODES).sdc]
 set_propagated_clock [all_clocks]
+write_sdc -no_timestamp $::env(RESULTS_DIR)/5_4_eco_$scene.sdc
 
-# EXTRACTION
-# The routed wires are extracted here, in a session of their own, because extraction drops the
-# router's patches from the database that it reads and the ECO keeps most wires. The ECO reads
-# this SPEF and runs only where it breaks a limit.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_4_eco_check.spef
-read_spef $::env(RESULTS_DIR)/5_4_eco_check.spef
-
-set slew [sta::max_slew_violation_count]
-set capacitance [sta::max_capacitance_violation_count]
-set setup [sta::worst_slack_cmd max]
-set hold [sta::worst_slack_cmd min]
-puts "ECO check: $slew slew and $capacitance capacitance violations"
+# The ECO runs only where the extracted wires break a limit in some mode at some corner.
+set slew [violations max_slew $scene]
+set capacitance [violations max_capacitance $scene]
+set setup [sta::worst_slack_scene [sta::find_scene $scene] max]
+set hold [sta::worst_slack_scene [sta::find_scene $scene] min]
+puts "ECO check $scene: $slew slew and $capacitance capacitance violations"
 report_worst_slack -max
 report_worst_slack -min
 set needed [expr {$slew > 0 || $capacitance > 0 || $setup < 0 || $hold < 0}]
-set file [open $::env(RESULTS_DIR)/5_4_eco_needed w]
+set file [open $::env(RESULTS_DIR)/5_4_eco_needed_$scene w]
 puts $file $needed
 close $file

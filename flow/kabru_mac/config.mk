@@ -66,3 +66,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(KABRU_ROOT)/flow/common/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
+
+# ECO
+# The ECO also times sign-off's typical corner, whose views the flow does not otherwise load.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

@@ -114,6 +114,11 @@ export ENABLE_RESISTANCE_AWARE = 1
 # since its first route on the top's wires stopped with DRT-1231 there (top-eco-1).
 export KABRU_ECO_EDGE_PINS = 1
 
+# ECO
+# The ECO also times sign-off's typical corner, whose views the flow does not otherwise load.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
+                           $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x28.lib $(KABRU_MAC_VIEWS)/kabru_mac_typical.lib
+
 # FINISH
 # The partition's own GDS is merged in place of its abstract. The SRAMs have none in the kit.
 KABRU_MAC_GDS ?= $(KABRU_BUILD)/kabru_mac/results/asap7/kabru_mac/base/6_final.gds

@@ -44,7 +44,8 @@ $(TOP_STAMPS)/route.hash: FORCE
 	$(call update_stamp,$@,cat flow/kabru_mte/pre_grt.tcl; $(call config_section,$(TOP_CONFIG),ROUTING))
 
 $(TOP_STAMPS)/eco.hash: FORCE
-	$(call update_stamp,$@,cat flow/common/eco_check.tcl flow/common/eco.tcl)
+	$(call update_stamp,$@,cat $(ECO_SCRIPTS) $(foreach mode,$(TOP_MODES),constraints/kabru_mte_$(mode).sdc); \
+		$(call config_section,$(TOP_CONFIG),ECO); echo '$(TOP_MODES) $(ECO_CORNERS)')
 
 $(TOP_STAMPS)/final.hash: FORCE $(MAC_STAMPS)/final.done
 	$(call update_stamp,$@,cat flow/kabru_mte/layer_rc.tcl $(MAC_RESULTS)/6_final.gds; \
@@ -86,10 +87,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 
 # As at the partition, the ECO runs only where the extracted wires break a limit.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
-	$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check
-	if [ "$$(cat $(TOP_RESULTS)/5_4_eco_needed)" = 1 ]; then \
-		$(TOP_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco; \
-	else cp $(TOP_RESULTS)/5_3_fillcell.odb $(TOP_RESULTS)/5_route.odb; fi
+	$(call orfs_eco,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_MODES))
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done | $(MAC_STAMPS)/final.done

@@ -1,0 +1,10 @@
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_3_fillcell.odb 5_route.sdc
+
+# EXTRACTION
+# The routed wires are extracted here, in a session of their own, because extraction drops the
+# router's patches from the database that it reads and the ECO keeps most wires. The checks and
+# the ECO read this SPEF.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_4_eco_check.spef
