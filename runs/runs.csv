@@ -79,3 +79,5 @@ top-route-6,kabru_mte,5_1_grt,,,,1109,,,,4d8df34,probe: the same without resista
 top-route-6,kabru_mte,5_1_grt,1.706,0,10.02,0,,,,4d8df34+edit,probe: the same with 10% reserve on M4 to M7: no overflow after 22 iterations; repair from -27.9 ps on 275 endpoints
 top-route-7,kabru_mte,5_2_route,-74.21,-6851.14,-10.71,0,1,36618,,4d8df34+edit,detailed route of top-route-6's probe with 10% reserve on M4 to M7 at 12 threads: 61 min at 37.2 GB; 1 M3 spacing fault at u_meta_data_3_0; 153 slew faults on the extracted wires; 288 failing endpoints
 ci-17,kabru_mte,3_3_place_gp,,,,,,,,d26c0be,.ci/run from a fresh clone with an empty HOME in 13.8 min: every step passed
+top-eco-2,kabru_mte,5_4_eco,10.45,,10.01,,,,,36a3f64,ECO repair session on signoff-clean-3's pre-ECO wires with every mode and corner: slew 0/0/0 at SS/TT/FF; one-corner sessions read -15.93 setup and +5.35 hold with the new nets estimated; route not run
+top-eco-2,kabru_mac,5_4_eco,119.02,,9.94,,0,,,36a3f64,the partition's ECO end to end with the new stage: route clean, no slew fault at any corner

@@ -83,8 +83,10 @@ Open, each with its figure in `signoff/pending`:
   reorder stage's done event, which should leave a register, the field select after the row merge, and the ECO's
   repair on the extracted wires. On the RTL before the change, the routed top missed setup by 60.9 ps and hold in
   `scan_shift` by 5.2 ps (signoff-clean-3).
-- Hold in `scan_shift` and slew at every corner: the ECO stage is to repair both against each mode and corner on
-  the extracted wires; not yet run on a routed top.
+- Hold in `scan_shift` and slew at every corner: the ECO stage now repairs both against every mode and corner
+  on the extracted wires. On signoff-clean-3's pre-ECO wires its session reaches +10.01 ps hold in every mode and
+  no slew fault at SS, TT or FF, and the partition's ECO routes clean with it (top-eco-2), but no top has been
+  routed after it.
 - Clock-pin slew at TT and VSS IR drop: the clock buffer for each SRAM and the grid of top-grid-2 meet their
   limits as estimates, but no top built with them has been routed and signed off.
 - The top's hand-off abstract lacks the VSS pins under the three VSS bumps over the partition; the flow now makes
