@@ -81,3 +81,4 @@ top-route-7,kabru_mte,5_2_route,-74.21,-6851.14,-10.71,0,1,36618,,4d8df34+edit,d
 ci-17,kabru_mte,3_3_place_gp,,,,,,,,d26c0be,.ci/run from a fresh clone with an empty HOME in 13.8 min: every step passed
 top-eco-2,kabru_mte,5_4_eco,10.45,,10.01,,,,,36a3f64,ECO repair session on signoff-clean-3's pre-ECO wires with every mode and corner: slew 0/0/0 at SS/TT/FF; one-corner sessions read -15.93 setup and +5.35 hold with the new nets estimated; route not run
 top-eco-2,kabru_mac,5_4_eco,119.02,,9.94,,0,,,36a3f64,the partition's ECO end to end with the new stage: route clean, no slew fault at any corner
+ci-18,kabru_mte,3_3_place_gp,,,,,,,,36a3f64,.ci/run from a fresh clone with an empty HOME in 12.5 min with the multi-mode ECO stage: every step passed
