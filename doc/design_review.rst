@@ -7,7 +7,8 @@ each. R1 to R12 come from that review. S1 to S5 come from the second review, of 
 that followed. M1 to M5 are counterexamples of the Murphi models that changed the design, and P1 to P10 were found
 during implementation. F1 to F4 come from a review of the first full sign-off pass. The changes for F1 to F3 were
 reviewed again by a reviewer who had only the requirements, the specification and the change, and C1 to C11 are
-that review's findings. The fixes are written into the kabru-mte specification and the
+that review's findings. T1 is the timing revision that followed the detailed route of the closure RTL, and its
+change was reviewed in the same way, which gave D1 to D6. The fixes are written into the kabru-mte specification and the
 kabru-mte interface note. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -412,6 +413,52 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
        all eight macros
      - low
      - the pipeline table and the floorplan section now describe it
+     - none needed
+   * - T1
+     - the closure RTL routed in detail missed setup by 74.2 ps on 288 endpoints, worst from the dispatch, issue
+       and response queue heads through the queue read, the line-data port arbitration and the 256-bit write
+       select, from the reorder stage's order compare through the entry decode to the line buffer's state, and
+       from the row select through the 16:1 field select (run top-route-7)
+     - high
+     - a verdict stage after the reorder stage, one more cycle for every response; the head entry of each queue
+       in a register of its own; write data to the line-data macros chosen by the writers and not by the grants;
+       the fields selected from each macro's row before the row select
+     - the bench with the response latencies one cycle longer, ``make check-verdict-bound``, mutants (no new
+       survivor), global route of the top
+   * - D1
+     - a MAC verdict popped from the reorder stage in the cycle of an abort pulse reached the line buffer with
+       OKAY, and its dispatch push was lost to the queue reset, so its entry would have kept its pin for good
+     - high
+     - the abort is applied as a verdict enters the verdict stage and again while it sits there
+     - the RTL, read, and run power, whose fault sweeps put a verdict in the stage at the pulse. No directed
+       case pops a held verdict in the abort cycle
+   * - D2
+     - the specification listed the changes after RTL freeze as F1 to F3
+     - low
+     - the RTL freeze section names T1
+     - none needed
+   * - D3
+     - the cells-by-unit table gave the counts of the closure RTL, and the field select had no written reason
+     - low
+     - the table counts the revised RTL, and T1 gives the path that the field select shortens
+     - ``scripts/unit_cells.py`` on the revised synthesis
+   * - D4
+     - the specification's list of places where a MAC request counts as open, for the working key, left out
+       the verdict register, the reorder stage and the verdict stage, which the RTL counts
+     - low
+     - the list names them
+     - none needed
+   * - D5
+     - the known differences of the pipeline model did not say that it has no verdict stage
+     - low
+     - the item says so
+     - none needed
+   * - D6
+     - the interface gave the later response for every request in a region with both enables, but only a READ or
+       WRITE answered with TAG_FAULT takes the second lookup there. A comment said that the lanes take their
+       input bus only with its valid, while the partition registers it in every cycle
+     - low
+     - both texts corrected
      - none needed
 
 The resolution of the second review answered its cases 1 and 2. The other three are answered here.

@@ -589,8 +589,8 @@ Latency and rates
   fill, a write-back or a flush. A request is complete at the acceptance of its last beat.
 - Seen at the pins, a one-beat request that needs no memory access (TAG_FAULT, ERROR, TAG_READ, TAG_WRITE, or a
   refused MAC request) and finds nothing older in the block, with ``sc_rsp_ready`` high, has ``sc_rsp_valid``
-  high from the sixth edge after its acceptance, or the seventh in a region with both TAG_EN and MAC_EN, whose
-  outcome also waits for the MAC-line lookup. Under the bound above it is high no later than the eighth edge,
+  high from the seventh edge after its acceptance, or the eighth for a READ or WRITE answered with TAG_FAULT in a region
+  with both TAG_EN and MAC_EN, whose outcome also waits for the MAC-line lookup. Under the bound above it is high no later than the ninth edge,
   with no older response pending.
 - With metadata hits and a memory controller that answers at full rate, the block sustains one tag-checked
   line every 2 cycles (READ or WRITE in a region with TAG_EN alone), for a memory read latency up to about 32

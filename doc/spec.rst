@@ -123,9 +123,18 @@ starts cycle 2.
    * - 3
      - colors compared with the pointer tag over the touched granules. The verdict is registered, and a color
        update's row is written, at the edge that ends the cycle
+   * - 4
+     - the last verdict of each request is put in request order (see `Acceptance and the verdict bound`_) and registered
+       in the verdict stage
+   * - 5
+     - the line-buffer entry takes the outcome, and the memory request, the lane pass and the response record
+       are queued
 
 The verdict is the registered result of the color compare. With no older request in the way it is registered
-at the fourth edge after the request's last beat, two edges inside the limit of six.
+at the fourth edge after the request's last beat, two edges inside the limit of six. The verdict stage of cycle
+4 was added after RTL freeze, because the order compare and the entry decode behind it did not fit one cycle
+with the line buffer's state registers (top-route-7). It adds one cycle to every response and leaves the
+verdict bound and the line rates as they were.
 
 - A hazard never delays the lookup or the verdict. A request that meets an open entry on its line still takes
   its lookup, and only its memory request, its lane pass and its response wait.
@@ -182,7 +191,8 @@ closed until no slot is retried or waiting. A MAC abort marks the slots in the r
 the lookup. A request that passes a retried slot is on another metadata line, because requests on one data line
 share their color and MAC lines and are retried in order. Its color update, memory request and lane pass
 therefore never meet those of the retried request, and verdicts of different lines can be registered out of
-request order. Responses and the syndrome stay in request order. The first slot of a request with both enables
+request order. A reorder stage of eight verdicts puts the last verdict of each request back in request order by
+its order number in cycle 4, so responses and the syndrome stay in request order. The first slot of a request with both enables
 can pass its MAC slot's retry, so its tag-check result is kept by line-buffer entry until the MAC slot's verdict.
 
 Lane result slot
@@ -318,7 +328,8 @@ Each lane computes one MAC in 66 cycles.
 
 The chaining input is formed from a working copy of the key in the ``clk`` domain, and not from the KEY
 registers. The copy is loaded from the registers in every cycle in which no MAC request is open, that is, none
-is in the request queue, the lookup, the retry queue, a line-buffer entry, the dispatch queue or a lane pass.
+is in the request queue, the lookup, the retry queue, the verdict register, the reorder stage, the verdict
+stage, a line-buffer entry, the dispatch queue or a lane pass.
 Acceptance is closed while the copy differs from the registers, so after a KEY write the open MAC requests
 finish with the old key, the copy is then loaded, and every request accepted after that uses the new key. Under
 sustained MAC traffic a KEY write therefore stalls acceptance for up to about 70 cycles. A ``rst_cfg_n`` reset
@@ -600,8 +611,8 @@ Neither is the target. Both figures are printed beside the target by the floorpl
 Cells by unit
 ~~~~~~~~~~~~~
 
-The flow's synthesis gives 37,213 cells for ``kabru_mac`` and 67,817 for the top after the changes F1 to F3 of the
-design review (63,434 before them), against planned sizes of 38,000 and 64,000. The top's count by unit comes
+The flow's synthesis gives 37,213 cells for ``kabru_mac`` and 72,489 for the top after the changes F1 to F3 and T1
+of the design review (63,434 before F1 to F3, 67,817 before T1), against planned sizes of 38,000 and 64,000. The top's count by unit comes
 from ``scripts/unit_cells.py``, which synthesizes each unit on its own with LVT cells. Logic is not shared across
 a unit's ports there, so the units add up to a little more than their parent, and the flow's multi-threshold
 mapping for delay gives about 25% more cells in all. The partition's count is the flow's own, which keeps its
@@ -625,34 +636,34 @@ hierarchy.
      - 817
      - 16 line-address compares of 34 bits
    * - ``kabru_meta_cache``
-     - 14,536
+     - 16,153
      - valid, dirty and pseudo-LRU flops for 256 lines, the slot registers of cycles 1 to 3, the retry queue of
-       four slots, the bypass row, the merge of eight 256-bit macro rows and the bypass row, the updated row, and
-       the write bus
+       four slots, the bypass row, the merge of eight 256-bit macro rows and the bypass row, the 16-bit and
+       64-bit field selects of each macro row (about 1,600 cells), the updated row, and the write bus
    * - ``kabru_tag_check``
      - 748
      - the compare of four granules and the registered verdict
    * - ``kabru_line_buffer``
-     - 10,374
+     - 10,239
      - 16 entries of line address, 64 strobes and state, allocation, the dependency matrix and the access
        arbitration of the two line macros
    * - ``kabru_mc_link``
-     - 10,415
+     - 10,460
      - the request pin registers and their skid register (256 data bits, 32 strobes, address), the response
        registers and skid, the in-order queue of 16 entries, 16 routes and the strobe merge of partial writes
    * - ``kabru_mac_dispatch``
-     - 5,136
+     - 5,098
      - the 256-bit lane input register, the chaining input (key and line address), and the queue of passes
    * - ``kabru_response_order``
-     - 3,252
+     - 3,123
      - 32 response records, the queue of buffered reads and the response data select
    * - ``kabru_fault_syndrome``
      - 205
      - the first-fault registers
    * - ``kabru_core``, in all
-     - 51,462
+     - 52,799
      - the units above, with the working key (256 flops and its compare), the reorder stage of eight verdicts,
-       the tag-check results kept by entry and the disposition logic
+       the verdict stage, the tag-check results kept by entry and the disposition logic
    * - ``kabru_regfile``
      - 2,736
      - four region registers, eight key words, control, syndrome and power registers, and the AXI4-Lite slave
@@ -903,10 +914,11 @@ differences, and what they leave without a model check, are these.
   request has passed its lookup and no MAC request is pinned, and ends when the last write-back has been passed
   to the memory-controller link. A flush with write-backs still outstanding when FLUSH_BUSY falls is not
   model-checked.
-- Miss retry and request order. The pipeline model has no retry queue and no reorder stage: a miss holds the
-  lookup, and verdicts are in request order. The retry of a first miss, the passing of younger requests on other
-  metadata lines and the reorder stage are checked by the bench alone, with the verdict-bound assertion in every
-  run.
+- Miss retry and request order. The pipeline model has no retry queue, no reorder stage and no verdict stage: a
+  miss holds the lookup, verdicts are in request order, and a verdict reaches its line-buffer entry one cycle
+  earlier than in the RTL. The retry of a first miss, the passing of younger requests on other metadata lines,
+  the reorder stage and the verdict stage are checked by the bench alone, with the verdict-bound assertion in
+  every run.
 
 Limitations
 -----------
@@ -938,5 +950,6 @@ both outlines as goals on the die area.
 A change after the freeze goes into the RTL and the scripts themselves, and it needs a reason from a report, a
 review or a failing test. The outline stays as it is. Only a change that is asked for as an ECO is made as a
 patch in ``eco/`` on the frozen database, with its own sign-off configuration. The changes made after the freeze
-are F1 to F3 of the design review: the verdict bound, the working key and the registered row select of the
-metadata cache.
+are F1 to F3 of the design review (the verdict bound, the working key and the registered row select of the
+metadata cache) and T1, the timing revision that followed the detailed route of the closure RTL (the verdict
+stage, registered queue heads, the line-data write select and the metadata field select).

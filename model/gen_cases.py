@@ -1130,11 +1130,12 @@ def run_power():
     # A plain write is held at the memory link, so a full MAC write behind it waits in the middle of its memory
     # write, and MAC reads follow into the lookup and the issue queue. The abort answers every MAC request. The
     # MAC write has begun its memory write, so its data stays in memory while its MAC is never stored, and the
-    # line reads as an integrity fault until it is written again.
+    # line reads as an integrity fault until it is written again. The acknowledge falls from 10 cycles on, once
+    # the MAC write's verdict has passed the verdict stage and its memory write has begun.
     s.label("power fault with a MAC write in the middle of its memory write and MAC reads in the lookup")
     warm(s, maced)
     s.drain()
-    for d in (9, 13, 30):
+    for d in (10, 14, 31):
         s.drain()
         s.sync()
         target = maced[15]

@@ -444,17 +444,48 @@ module kabru_core
   assign order_count_next = order_tail + ORDER_BITS'(q_take) - order_head - ORDER_BITS'(done);
   assign order_room       = (order_count_next <= ORDER_BITS'(ORDERS - 3));
 
-  assign final_status  = done_verdict.status;
-  assign final_color   = done_verdict.color;
-  assign final_granule = done_verdict.granule;
+  // VERDICT STAGE
+  // The verdict in request order is registered once more before the line buffer and the queues act on it,
+  // because the order compare and the entry decode behind it did not fit one cycle (top-route-7). The abort
+  // pulse is applied as the verdict enters the stage and again while it sits there.
+  function automatic verdict_t abort_applied(verdict_t verdict, logic now);
+    abort_applied = verdict;
+    if (now & verdict.pay.mac_en) begin
+      abort_applied.pay.mac_en = 1'b0;
+      if (verdict.status == RSP_OKAY)
+        abort_applied.status = RSP_INTEGRITY_FAULT;
+    end
+  endfunction
+
+  logic                          stage_valid;
+  verdict_t                      stage_verdict;
+  verdict_t                      act_verdict;
+
+  always_ff @(posedge clk) begin
+    if (rst)
+      stage_valid <= 1'b0;
+    else
+      stage_valid <= done;
+  end
+
+  always_ff @(posedge clk) begin
+    if (done)
+      stage_verdict <= abort_applied(done_verdict, abort);
+  end
+
+  assign act_verdict = abort_applied(stage_verdict, abort);
+
+  assign final_status  = act_verdict.status;
+  assign final_color   = act_verdict.color;
+  assign final_granule = act_verdict.granule;
   assign final_ok = (final_status == RSP_OKAY);
-  assign is_read  = (done_verdict.pay.req.opcode == OP_READ);
-  assign is_write = (done_verdict.pay.req.opcode == OP_WRITE) | (done_verdict.pay.req.opcode == OP_WRITE_TAG);
-  assign partial  = done_verdict.pay.mac_en & is_write & ~done_verdict.pay.req.full;
+  assign is_read  = (act_verdict.pay.req.opcode == OP_READ);
+  assign is_write = (act_verdict.pay.req.opcode == OP_WRITE) | (act_verdict.pay.req.opcode == OP_WRITE_TAG);
+  assign partial  = act_verdict.pay.mac_en & is_write & ~act_verdict.pay.req.full;
 
   always_comb begin
     if (is_read)
-      issue_kind = done_verdict.pay.mac_en ? ISSUE_ENTRY : ISSUE_STREAM;
+      issue_kind = act_verdict.pay.mac_en ? ISSUE_ENTRY : ISSUE_STREAM;
     else
       issue_kind = partial ? ISSUE_MERGE : ISSUE_WRITE;
   end
@@ -463,9 +494,9 @@ module kabru_core
   logic                          dispatch_push;
   logic                          record_stream;
 
-  assign issue_push    = done & final_ok & (is_read | is_write);
-  assign dispatch_push = done & final_ok & done_verdict.pay.mac_en;
-  assign record_stream = final_ok & is_read & ~done_verdict.pay.mac_en;
+  assign issue_push    = stage_valid & final_ok & (is_read | is_write);
+  assign dispatch_push = stage_valid & final_ok & act_verdict.pay.mac_en;
+  assign record_stream = final_ok & is_read & ~act_verdict.pay.mac_en;
 
   // LINE BUFFER
   logic [ENTRIES-1:0]            st_alloc;
@@ -556,13 +587,13 @@ module kabru_core
     .victim_set         (victim_set),
     .pending_ways       (pending_ways),
     .any_pending        (any_pending),
-    .v_valid            (done),
-    .v_entry            (done_verdict.pay.req.entry),
+    .v_valid            (stage_valid),
+    .v_entry            (act_verdict.pay.req.entry),
     .v_status           (final_status),
     .v_color            (final_color),
     .v_granule          (final_granule),
-    .v_colors           (done_verdict.colors),
-    .v_mac              (done_verdict.pay.mac_en),
+    .v_colors           (act_verdict.colors),
+    .v_mac              (act_verdict.pay.mac_en),
     .v_issue            (issue_push),
     .v_issue_kind       (issue_kind),
     .v_partial          (partial),
@@ -646,7 +677,7 @@ module kabru_core
     .mc_rsp_data        (mc_rsp_data),
     .mc_rsp_last        (mc_rsp_last),
     .push_valid         (issue_push),
-    .push_entry         (done_verdict.pay.req.entry),
+    .push_entry         (act_verdict.pay.req.entry),
     .queued             (issue_queued),
     .st_alloc           (st_alloc),
     .st_writer          (st_writer),
@@ -709,7 +740,8 @@ module kabru_core
   logic                          mac_open;
   logic [255:0]                  key_work;
 
-  assign mac_active = pipe_mac | (v_valid & v_slot.pay.mac_en) | order_mac | (|st_mac) | dispatch_busy;
+  assign mac_active = pipe_mac | (v_valid & v_slot.pay.mac_en) | order_mac | stage_valid & stage_verdict.pay.mac_en
+                    | (|st_mac) | dispatch_busy;
   assign mac_open   = q_valid | mac_active;
 
   always_ff @(posedge clk) begin
@@ -727,7 +759,7 @@ module kabru_core
     .clk               (clk),
     .rst               (rst),
     .push_valid        (dispatch_push),
-    .push_entry        (done_verdict.pay.req.entry),
+    .push_entry        (act_verdict.pay.req.entry),
     .queued            (dispatch_queued),
     .st_data_ready     (st_data_ready),
     .st_opcode         (st_opcode),
@@ -762,8 +794,8 @@ module kabru_core
   kabru_response_order u_response_order (
     .clk            (clk),
     .rst            (rst),
-    .push_valid     (done),
-    .push_entry     (done_verdict.pay.req.entry),
+    .push_valid     (stage_valid),
+    .push_entry     (act_verdict.pay.req.entry),
     .push_stream    (record_stream),
     .st_verdict     (st_verdict),
     .st_writer      (st_writer),

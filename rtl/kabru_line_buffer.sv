@@ -386,8 +386,6 @@ module kabru_line_buffer
     we         = '0;
     row[0]     = beat_entry;
     row[1]     = beat_entry;
-    wdata[0]   = beat_data;
-    wdata[1]   = beat_data;
     disp_slot  = 1'b0;
     ret_grant  = 1'b0;
     iss_grant  = 1'b0;
@@ -422,7 +420,6 @@ module kabru_line_buffer
       ce[ret_macro]    = 1'b1;
       we[ret_macro]    = ret_we;
       row[ret_macro]   = ret_row;
-      wdata[ret_macro] = ret_wdata;
       ret_grant        = 1'b1;
     end
 
@@ -439,6 +436,13 @@ module kabru_line_buffer
       row[rsp_macro]  = rsp_row;
       rsp_grant       = 1'b1;
     end
+  end
+
+  // Write data is chosen by the two writers alone and not by the grants. A macro that is not written
+  // ignores it, so the wide select stays off the arbitration path.
+  always_comb begin
+    for (int m = 0; m < 2; m++)
+      wdata[m] = (beat_valid & (beat_index == 1'(m))) ? beat_data : ret_wdata;
   end
 
   always_ff @(posedge clk) begin

@@ -69,6 +69,16 @@ module kabru_mac_dispatch
       queue[queue_tail] <= push_entry;
   end
 
+  // The head entry is kept in its own register, so the start decision does not wait for the queue read.
+  logic [3:0]                           head;
+
+  always_ff @(posedge clk) begin
+    if (queue_pop)
+      head <= (queue_count == 5'd1) ? push_entry : queue[queue_head + 4'd1];
+    else if (queue_count == 5'd0)
+      head <= push_entry;
+  end
+
   // Entries in the queue, kept as flags beside it.
   always_ff @(posedge clk) begin
     if (rst | mac_abort) begin
@@ -77,7 +87,7 @@ module kabru_mac_dispatch
       for (int e = 0; e < ENTRIES; e++) begin
         if (push_valid & (push_entry == 4'(e)))
           queued[e] <= 1'b1;
-        else if (queue_pop & (queue[queue_head] == 4'(e)))
+        else if (queue_pop & (head == 4'(e)))
           queued[e] <= 1'b0;
       end
     end
@@ -109,9 +119,7 @@ module kabru_mac_dispatch
   logic                                 tick_end;
   logic                                 restart;
   logic                                 credit;
-  logic [3:0]                           head;
 
-  assign head       = queue[queue_head];
   assign disp_entry = head;
   assign disp_req   = (queue_count != 5'd0) & st_data_ready[head] & (sending == 2'd0) & credit
                     & (pass_count < (PASS_BITS + 1)'(PASSES));
@@ -154,8 +162,10 @@ module kabru_mac_dispatch
     end
   end
 
+  // Beat 0 is loaded in every idle cycle, not only at a start, so the start decision stays off the bus. The
+  // lanes use the bus only on a start and the beats that follow it.
   always_ff @(posedge clk) begin
-    if (disp_start) begin
+    if (sending == 2'd0) begin
       lane_in_beat <= 2'd0;
       lane_in_data <= mac_key ^ {222'b0, entry_line[head]};
     end else if (sending == 2'd2) begin

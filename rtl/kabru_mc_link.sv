@@ -149,7 +149,6 @@ module kabru_mc_link
   logic [3:0]                           head_entry;
   logic                                 head_valid;
 
-  assign head_entry = queue[queue_head];
   assign head_valid = (queue_count != 5'd0);
 
   always_ff @(posedge clk) begin
@@ -169,6 +168,15 @@ module kabru_mc_link
   always_ff @(posedge clk) begin
     if (push_valid)
       queue[queue_tail] <= push_entry;
+  end
+
+  // The head entries of both queues are kept in registers of their own, so the issue and return decisions
+  // do not wait for a queue read.
+  always_ff @(posedge clk) begin
+    if (queue_pop)
+      head_entry <= (queue_count == 5'd1) ? push_entry : queue[queue_head + 4'd1];
+    else if (queue_count == 5'd0)
+      head_entry <= push_entry;
   end
 
   // Entries in the queue, kept as flags beside it.
@@ -217,6 +225,19 @@ module kabru_mc_link
     if (route_push) begin
       route_kind[route_tail]  <= route_push_kind;
       route_entry[route_tail] <= route_push_entry;
+    end
+  end
+
+  logic [2:0]                           route_head_kind;
+  logic [3:0]                           route_head_entry;
+
+  always_ff @(posedge clk) begin
+    if (route_pop) begin
+      route_head_kind  <= (route_count == 5'd1) ? route_push_kind : route_kind[route_head + 4'd1];
+      route_head_entry <= (route_count == 5'd1) ? route_push_entry : route_entry[route_head + 4'd1];
+    end else if (route_count == 5'd0) begin
+      route_head_kind  <= route_push_kind;
+      route_head_entry <= route_push_entry;
     end
   end
 
@@ -472,8 +493,8 @@ module kabru_mc_link
   logic                                 route_valid;
 
   assign route_valid = (route_count != 5'd0);
-  assign kind        = route_kind[route_head];
-  assign entry       = route_entry[route_head];
+  assign kind        = route_head_kind;
+  assign entry       = route_head_entry;
   assign merge_strb  = beat ? st_strb[entry][63:32] : st_strb[entry][31:0];
 
   always_comb begin

@@ -628,8 +628,30 @@ module kabru_meta_cache
 
   assign row = pair_row[0] | pair_row[1] | pair_row[2] | pair_row[3] | bypass_row & {256{row_bypass}};
 
-  assign field16     = row[16 * r3.field +: 16];
-  assign field64     = row[64 * r3_res.field +: 64];
+  // The fields are selected from each macro's row before the row select, so the select reaches the field
+  // registers through one gate and the merge, and the field index, which is registered earlier, takes the
+  // wide mux.
+  logic [15:0]                   macro_field16 [8];
+  logic [63:0]                   macro_field64 [8];
+  logic [15:0]                   pair_field16 [4];
+  logic [63:0]                   pair_field64 [4];
+
+  for (genvar m = 0; m < 8; m++) begin : g_macro_field
+    assign macro_field16[m] = data_rdata[m][16 * r3.field +: 16];
+    assign macro_field64[m] = data_rdata[m][64 * r3_res.field +: 64];
+  end
+
+  for (genvar p = 0; p < 4; p++) begin : g_pair_field
+    assign pair_field16[p] = macro_field16[2 * p] & {16{row_select[p][0]}}
+                           | macro_field16[2 * p + 1] & {16{row_select[p][1]}};
+    assign pair_field64[p] = macro_field64[2 * p] & {64{row_select[p][0]}}
+                           | macro_field64[2 * p + 1] & {64{row_select[p][1]}};
+  end
+
+  assign field16 = pair_field16[0] | pair_field16[1] | pair_field16[2] | pair_field16[3]
+                 | bypass_row[16 * r3.field +: 16] & {16{row_bypass}};
+  assign field64 = pair_field64[0] | pair_field64[1] | pair_field64[2] | pair_field64[3]
+                 | bypass_row[64 * r3_res.field +: 64] & {64{row_bypass}};
   assign r3_set      = r3_result ? r3_res.set : r3.set;
   assign r3_line_way = r3_macro[2:1];
 

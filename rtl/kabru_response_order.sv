@@ -84,6 +84,21 @@ module kabru_response_order
     end
   end
 
+  // The head of each queue is kept in registers of its own, so the response decision does not wait for a
+  // queue read.
+  logic [3:0]                           record_head_entry;
+  logic                                 record_head_stream;
+
+  always_ff @(posedge clk) begin
+    if (record_pop) begin
+      record_head_entry  <= (record_count == 1) ? push_entry : record_entry[record_head + 1'b1];
+      record_head_stream <= (record_count == 1) ? push_stream : record_stream[record_head + 1'b1];
+    end else if (record_count == '0) begin
+      record_head_entry  <= push_entry;
+      record_head_stream <= push_stream;
+    end
+  end
+
   // BUFFERED TAG-ONLY READS
   logic [3:0]                           buffered [ENTRIES];
   logic [3:0]                           buf_head;
@@ -110,6 +125,15 @@ module kabru_response_order
       buffered[buf_tail] <= buf_entry;
   end
 
+  logic [3:0]                           buf_head_entry;
+
+  always_ff @(posedge clk) begin
+    if (buf_pop)
+      buf_head_entry <= (buf_count == 5'd1) ? buf_entry : buffered[buf_head + 4'd1];
+    else if (buf_count == 5'd0)
+      buf_head_entry <= buf_entry;
+  end
+
   // HEAD RECORD
   logic                                 head_valid;
   logic                                 head_stream;
@@ -123,10 +147,10 @@ module kabru_response_order
   logic [255:0]                         single;
 
   assign head_valid  = (record_count != '0);
-  assign head_stream = record_stream[record_head];
-  assign head_entry  = record_entry[record_head];
+  assign head_stream = record_head_stream;
+  assign head_entry  = record_head_entry;
   assign from_buffer = head_stream & (buf_count != 5'd0);
-  assign entry       = from_buffer ? buffered[buf_head] : head_entry;
+  assign entry       = from_buffer ? buf_head_entry : head_entry;
   assign okay        = from_buffer | (st_status[entry] == RSP_OKAY);
   assign two_beats   = from_buffer | (st_opcode[entry] == OP_READ);
   assign from_rows   = two_beats & okay;

@@ -12,15 +12,16 @@ module kabru_mte_tb;
   localparam int FLAG_ALONE = 8;
 
   // A request whose color lookup hits has its verdict registered by the sixth edge after acceptance. When it
-  // needs no memory access, one edge more puts it in the response queue and one more in the sc_rsp pin
-  // register, so with no older response pending and sc_rsp_ready high its valid is up in the cycle after the
-  // eighth edge and is sampled by the ninth. Behind an older response the pins bound nothing but the order, so
-  // the verdict bound itself is asserted inside the design, by the checker in tb/bound/.
-  localparam int VERDICT_BOUND = 9;
+  // needs no memory access, one edge more puts it in request order, one more in the response queue and one
+  // more in the sc_rsp pin register, so with no older response pending and sc_rsp_ready high its valid is up
+  // in the cycle after the ninth edge and is sampled by the tenth. Behind an older response the pins bound
+  // nothing but the order, so the verdict bound itself is asserted inside the design, by the checker in
+  // tb/bound/.
+  localparam int VERDICT_BOUND = 10;
 
-  // With nothing older in the block the response is high from the sixth edge, so it is sampled at the seventh,
-  // and no request's response comes earlier.
-  localparam int VERDICT_ALONE = 7;
+  // With nothing older in the block the response is high from the seventh edge, so it is sampled at the
+  // eighth, and no request's response comes earlier.
+  localparam int VERDICT_ALONE = 8;
 
   // CLOCK
   real    period_ns = 1.111;
