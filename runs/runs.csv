@@ -82,3 +82,4 @@ ci-17,kabru_mte,3_3_place_gp,,,,,,,,d26c0be,.ci/run from a fresh clone with an e
 top-eco-2,kabru_mte,5_4_eco,10.45,,10.01,,,,,36a3f64,ECO repair session on signoff-clean-3's pre-ECO wires with every mode and corner: slew 0/0/0 at SS/TT/FF; one-corner sessions read -15.93 setup and +5.35 hold with the new nets estimated; route not run
 top-eco-2,kabru_mac,5_4_eco,119.02,,9.94,,0,,,36a3f64,the partition's ECO end to end with the new stage: route clean, no slew fault at any corner
 ci-18,kabru_mte,3_3_place_gp,,,,,,,,36a3f64,.ci/run from a fresh clone with an empty HOME in 12.5 min with the multi-mode ECO stage: every step passed
+top-route-8,kabru_mte,5_1_grt,,,,0,,36710,72489,5ab31e9,timing revision T1 from synthesis: overflow cleared in 25 iterations at 1248649 um; repair_design stopped with DPL-0036 on 5 long-wire buffers over the partition; SRAM clock buffers found 43 um from their pins

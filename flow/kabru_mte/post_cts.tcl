@@ -47,7 +47,9 @@ puts "Clock port buffered: [llength $port_loads] loads moved to clock_port_buffe
 # clocked with the logic around it. An SRAM's clock pin loads as much as 40 registers, and the tree
 # builder sized the leaf nets for registers alone: two SRAMs on one leaf net gave 61.7 ps of clock
 # slew at TT against the specification's 60 ps (signoff-clean-3). Each SRAM therefore gets a buffer
-# of its own at that register, fed by the net that feeds the register's leaf buffer.
+# of its own, fed by the net that feeds the register's leaf buffer. The buffer stands just outside
+# the SRAM's edge at its clock pin. Standing at the register, up to 43 um from the pin beside the
+# metadata rows, it clocked the SRAM up to 240 ps after the registers around it (top-route-8).
 set sinks {}
 foreach inst [$block getInsts] {
   set clock_pin [$inst findITerm CLK]
@@ -94,10 +96,17 @@ foreach entry $::kabru_sram_clocks {
   [$buffer findITerm A] connect [[$leaf_buffer findITerm A] getNet]
   [$buffer findITerm Y] connect $buffer_net
   $iterm connect $buffer_net
-  $buffer setLocation $sink_x $sink_y
+  set box [$inst getBBox]
+  set clearance [ord::microns_to_dbu 2.0]
+  set edges [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $clearance}] $y] \
+    [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $clearance}] $y] \
+    [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $clearance}]] \
+    [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $clearance}]]]
+  lassign [lindex [lsort -integer -index 0 $edges] 0] edge_distance buffer_x buffer_y
+  $buffer setLocation $buffer_x $buffer_y
   $buffer setPlacementStatus PLACED
-  puts [format "SRAM clock %s on %s beside %s, %.1f um from its register" [$inst getName] [$buffer getName] \
-    [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
+  puts [format "SRAM clock %s on %s beside its clock pin, fed with %s, whose register is %.1f um from the pin" \
+    [$inst getName] [$buffer getName] [$leaf_buffer getName] [ord::dbu_to_microns $best_distance]]
 }
 global_connect
 
