@@ -430,8 +430,9 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
        OKAY, and its dispatch push was lost to the queue reset, so its entry would have kept its pin for good
      - high
      - the abort is applied as a verdict enters the verdict stage and again while it sits there
-     - the RTL, read, and run power, whose fault sweeps put a verdict in the stage at the pulse. No directed
-       case pops a held verdict in the abort cycle
+     - run power, whose last case drops the acknowledge at a swept offset as MAC reads held behind a retried
+       miss leave the reorder stage, and ``make check-verdict-bound``, which counts the abort pulses at such a
+       pop and fails when run power has none. The RTL before the fix never answers the first such read
    * - D2
      - the specification listed the changes after RTL freeze as F1 to F3
      - low

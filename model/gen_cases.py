@@ -1197,6 +1197,51 @@ def run_power():
         s.q(READ, maced[7], 0)
         s.probe(tagged)
         s.drain()
+
+    # A request in a region with TAG_EN alone misses on a color line of its own and goes to the retry queue, so
+    # the two MAC reads taken behind it pass it and wait in the reorder stage until its fill is in. They leave
+    # the stage in the two cycles after its verdict, which the abort pulse of a drop after 28 to 33 cycles
+    # meets, depending on the request and on a dirty victim. Each of the four sweeps runs from 18 to 39.
+    s.label("acknowledge falls as MAC verdicts held behind a retried miss leave the reorder stage")
+    s.settings(sc=(0, 100), mc=(100, 100, 10, 10), axi=0, pmic=(4, 4, 0, 0))
+    missing = colliding(0, 40, 8, "color")
+    s.fill(missing, colors=lambda a, g: (a >> 17) & 0xF)
+    warm(s, maced)
+    for i in range(88):
+        drop = 18 + i % 22
+        held = [maced[(2 * i) % 16], maced[(2 * i + 1) % 16]]
+        s.drain()
+        s.sync()
+        for m in s.models():
+            m.powered = False
+        s.emit("pmic", 4, 4, drop, 0)
+        retried = missing[i % 8]
+        kind = i // 22
+        if kind == 0:
+            s.q(READ, retried, s.good_tag(retried))
+        elif kind == 1:
+            s.q(READ, retried, s.good_tag(retried) ^ 1)
+        elif kind == 2:
+            s.q(TAG_READ, retried, 0)
+        else:
+            s.q(TAG_WRITE, retried, 0, colors_of(drop & 0xF), 0xF)
+        for a in held:
+            s.q(READ, a, 0)
+        s.drain()
+        s.until(km.REG_PWR_STATUS, PWR_FAULT, PWR_FAULT)
+        s.pwr_fault = True
+        s.check_syndrome()
+        s.clear_syndrome()
+        s.w(km.REG_PWR_CTRL, 0)
+        s.until(km.REG_PWR_STATUS, PWR_STATE_MASK, 0)
+        s.w(km.REG_PWR_STATUS, PWR_FAULT)
+        s.pwr_fault = False
+        s.emit("pmic", 4, 4, 0, 0)
+        s.power_on()
+        for a in held:
+            s.q(READ, a, 0)
+        s.drain()
+    s.label("")
     s.memcheck()
     return s
 

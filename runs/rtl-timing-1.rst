@@ -70,5 +70,18 @@ killed by ``make check-verdict-closure-selftest``). No new survivor came from th
      - 67,817
      - 72,489 (the field selects about 1,600, counted by ``scripts/unit_cells.py``)
 
+D1 got a directed case afterwards: run power's last case drops the acknowledge at offsets from 18 to 39 cycles
+while two MAC reads wait in the reorder stage behind a retried miss, in four sweeps. The checker bound into the
+design counts 6 abort pulses at the exit of a held MAC verdict, and ``make check-verdict-bound`` fails when run
+power has none (``make check-verdict-abort-count-selftest``). With the abort dropped at the verdict stage's
+entry, as the reorder stage handed verdicts on before, the bench stops on the first such read::
+
+    MISMATCH [power, acknowledge falls as MAC verdicts held behind a retried miss leave the reorder stage]
+    cycle 105598: watchdog: no response for 30000 cycles, 2 outstanding, oldest request 1272
+
+which ``make check-verdict-abort-selftest`` holds. The closure RTL itself, with the bench's latencies set back,
+fails the same way on this case. With the case, the bench passes 15 of 15 items and the verdict check gives
+4158 verdicts, worst 6 edges, as before.
+
 Not run here: the equivalence check, which reads the final database, and the gate-level runs. Both wait for
 the next full build.

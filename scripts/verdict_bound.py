@@ -13,6 +13,8 @@ ROOT = Path(__file__).resolve().parent.parent
 CHECKER = "tb/bound/kabru_tb_verdict.sv"
 MODELS = ("tb/cells", "tb/fakeram")
 BOUND = 6
+# The run whose acknowledge faults must pulse the abort as a held MAC verdict leaves the reorder stage.
+ABORT_RUN = "test=power"
 
 
 def fail(text):
@@ -81,15 +83,19 @@ def judge(name, log, code):
         return f"{name}: the bench did not pass (exit {code}), see {log}", None
     if len(verdicts) != 1:
         return f"{name}: the bound checker printed no summary, see {log}", None
-    # VERDICT TEST hits N worst N misses N errors N passed N edges E:N ...
+    # VERDICT TEST hits N worst N misses N errors N passed N aborted N edges E:N ...
     words = verdicts[0].split()
-    figures = dict(zip(words[2:12:2], map(int, words[3:12:2])))
+    end = words.index("edges")
+    figures = dict(zip(words[2:end:2], map(int, words[3:end:2])))
     if figures["errors"] or figures["worst"] > BOUND:
         return f"{name}: {verdicts[0]}", None
-    histogram = " ".join(words[13:])
+    if name == ABORT_RUN and figures["aborted"] == 0:
+        return f"{name}: no abort pulse came as a held MAC verdict left the reorder stage", None
+    histogram = " ".join(words[end + 1:])
     return (f"{name}: BENCH PASS, {figures['hits']} verdicts on hits, worst {figures['worst']} edges "
             f"(edges:count {histogram}), {figures['passed']} of them ahead of an older miss, "
-            f"{figures['misses']} after a miss left out"), figures
+            f"{figures['misses']} after a miss left out, {figures['aborted']} abort pulses at a held MAC "
+            f"verdict's exit from the reorder stage"), figures
 
 
 def main():
@@ -123,8 +129,9 @@ def main():
         fail(f"{len(judged) - len(passed)} of {len(judged)} runs failed")
     hits = sum(figures["hits"] for figures in passed)
     worst = max(figures["worst"] for figures in passed)
+    aborted = sum(figures["aborted"] for figures in passed)
     print(f"PASS {CHECK} {len(passed)} runs on the RTL, {hits} verdicts on metadata hits, worst {worst} edges after "
-          f"the last beat against {BOUND}")
+          f"the last beat against {BOUND}, {aborted} abort pulses at a held MAC verdict's exit")
 
 
 if __name__ == "__main__":

@@ -7,9 +7,11 @@
 VERDICT_DIR := $(BUILD_DIR)/checks/verdict
 
 OWN_CHECKS    += check-verdict-bound
-OWN_SELFTESTS += check-verdict-bound-selftest check-verdict-closure-selftest check-axi-launch-selftest
+OWN_SELFTESTS += check-verdict-bound-selftest check-verdict-closure-selftest check-axi-launch-selftest \
+	check-verdict-abort-selftest check-verdict-abort-count-selftest
 
-.PHONY: check-verdict-bound check-verdict-bound-selftest check-verdict-closure-selftest check-axi-launch-selftest ci-check-bench
+.PHONY: check-verdict-bound check-verdict-bound-selftest check-verdict-closure-selftest check-axi-launch-selftest \
+	check-verdict-abort-selftest check-verdict-abort-count-selftest ci-check-bench
 
 check-verdict-bound:
 	python3 -B scripts/verdict_bound.py --build $(VERDICT_DIR)/rtl
@@ -36,9 +38,18 @@ check-verdict-closure-selftest:
 check-axi-launch-selftest:
 	$(call bench_selftest,check-axi-launch-selftest,tests/cases/axi_launch_early.patch,+test=modes)
 
+# Run power's last case meets a held MAC verdict with the abort pulse (design review D1).
+check-verdict-abort-selftest:
+	$(call bench_selftest,check-verdict-abort-selftest,tests/cases/verdict_stage_abort_dropped.patch,+test=power)
+
+check-verdict-abort-count-selftest:
+	$(call bench_selftest,check-verdict-abort-count-selftest,tests/cases/verdict_abort_pop_unseen.patch,+test=power)
+
 # One after another, since each build and its runs take four threads.
 ci-check-bench:
 	$(MAKE) --no-print-directory check-verdict-bound
 	$(MAKE) --no-print-directory check-verdict-bound-selftest
 	$(MAKE) --no-print-directory check-verdict-closure-selftest
 	$(MAKE) --no-print-directory check-axi-launch-selftest
+	$(MAKE) --no-print-directory check-verdict-abort-selftest
+	$(MAKE) --no-print-directory check-verdict-abort-count-selftest

@@ -19,7 +19,10 @@ module kabru_tb_verdict
   input  slot_t        lookup_slot,
   input  logic         lookup_missed,
   input  logic         verdict_valid,
-  input  slot_t        verdict_slot
+  input  slot_t        verdict_slot,
+  input  logic         abort,
+  input  logic         order_pop,
+  input  logic         pop_mac
 );
 
   // A request's verdict is registered no later than the sixth edge after its last beat is taken.
@@ -51,6 +54,7 @@ module kabru_tb_verdict
   int       judged = 0;
   int       missed = 0;
   int       passed = 0;        // hits whose verdict came ahead of an older request's missing color lookup
+  int       aborted = 0;       // abort pulses as a held MAC verdict leaves the reorder stage
   int       errors = 0;
   string    test_name = "";
 
@@ -148,6 +152,10 @@ module kabru_tb_verdict
         end
         orders[number].judged = 1;
       end
+
+      // ABORT AT A HELD VERDICT
+      if (abort && order_pop && pop_mac)
+        aborted++;
     end
   end
 
@@ -161,8 +169,8 @@ module kabru_tb_verdict
     for (int i = 0; i <= LONGEST; i++)
       if (histogram[i] != 0)
         counts = {counts, $sformatf(" %0d:%0d", i, histogram[i])};
-    $display("VERDICT %s hits %0d worst %0d misses %0d errors %0d passed %0d edges%s", test_name, judged, worst,
-             missed, errors, passed, counts);
+    $display("VERDICT %s hits %0d worst %0d misses %0d errors %0d passed %0d aborted %0d edges%s", test_name,
+             judged, worst, missed, errors, passed, aborted, counts);
   end
 
 endmodule
@@ -183,5 +191,8 @@ bind kabru_mte kabru_tb_verdict u_verdict (
   .lookup_slot   (u_core.u_meta_cache.r2),
   .lookup_missed (u_core.u_meta_cache.r2_missed),
   .verdict_valid (u_core.u_tag_check.v_valid),
-  .verdict_slot  (u_core.u_tag_check.v_slot)
+  .verdict_slot  (u_core.u_tag_check.v_slot),
+  .abort         (u_core.abort),
+  .order_pop     (u_core.order_pop),
+  .pop_mac       (u_core.done_verdict.pay.mac_en)
 );

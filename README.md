@@ -113,7 +113,7 @@ gate-level checks), Python 3, with KLayout's Python module and NumPy for the pic
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, UPF, pin order, scan chains and bump map of both levels, then `make handoff-check`, which reads each view back in sta, OpenROAD and KLayout |
 | `make early-mac`, `make early-top` | `signoff run --early` on the placed database |
 | `make check-floorplan-top` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed top |
-| `make check-verdict-bound` | every bench run on the RTL with an assertion bound into the design on each verdict of a color lookup that hits, and its latency histogram |
+| `make check-verdict-bound` | every bench run on the RTL with an assertion bound into the design on each verdict of a color lookup that hits, its latency histogram, and a count of the abort pulses that meet a held MAC verdict leaving the reorder stage, which run power must reach |
 | `make model` | the Murphi models and their failing variants (outside CI) |
 
 `.ci/run` calls `make ci`. Build results go to `build/`, which may be a link to a cache folder.
