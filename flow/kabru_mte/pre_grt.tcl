@@ -40,6 +40,8 @@ set corner_y [expr {$partition_south - 3.0}]
 set corner_west [expr {$partition_west - 2.0}]
 set corner_east [expr {$partition_east + 2.0}]
 set reach 20.0
+# The flow sources this file inside a procedure, so the procedures below read the outline from here.
+set ::kabru_partition [list $partition_west $partition_east $partition_south $reach]
 
 proc pin_point {iterm} {
   set dbu [expr {double([[ord::get_db_block] getDbUnitsPerMicron])}]
@@ -53,11 +55,11 @@ proc pin_point {iterm} {
 }
 
 proc side_of {x y} {
-  global partition_west partition_east partition_south reach
-  if {$x < $partition_west && $y > $partition_south + $reach} { return west }
-  if {$x > $partition_east && $y > $partition_south + $reach} { return east }
-  if {$x < $partition_west} { return low_west }
-  if {$x > $partition_east} { return low_east }
+  lassign $::kabru_partition west east south reach
+  if {$x < $west && $y > $south + $reach} { return west }
+  if {$x > $east && $y > $south + $reach} { return east }
+  if {$x < $west} { return low_west }
+  if {$x > $east} { return low_east }
   return middle
 }
 
