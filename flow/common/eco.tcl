@@ -243,6 +243,22 @@ proc route_eco {block grt_args route_args} {
     puts "ECO: route attempt $attempt stopped at $pin, [unroute_cell $inst] nets of [$inst getName] unrouted"
   }
 }
+# The nets named in a fault that the detailed route left lose their wires, so that the route below
+# takes them again around the new cells. The routed top of top-route-7 kept one M3 spacing fault
+# between a net and a metadata macro after 60 iterations.
+set file [open $::env(REPORTS_DIR)/5_route_drc.rpt r]
+set fault_nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+close $file
+set unrouted 0
+foreach entry $fault_nets {
+  set net [$block findNet [string range $entry 4 end]]
+  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr unrouted
+  }
+}
+puts "ECO: $unrouted nets in faults of the detailed route unrouted"
+
 route_eco $block $grt_args $route_args
 if {[repair_antennas]} {
   route_eco $block $grt_args $route_args

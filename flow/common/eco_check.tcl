@@ -21,7 +21,17 @@ set hold [sta::worst_slack_scene [sta::find_scene $scene] min]
 puts "ECO check $scene: $slew slew and $capacitance capacitance violations"
 report_worst_slack -max
 report_worst_slack -min
-set needed [expr {$slew > 0 || $capacitance > 0 || $setup < 0 || $hold < 0}]
+
+# A fault that the detailed route left calls for the ECO too, which routes its nets again.
+set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+if {![file exists $route_report]} {
+  utl::error FLW 962 "eco_check: no detailed route report at $route_report"
+}
+set file [open $route_report r]
+set route_faults [regexp -all {violation type:} [read $file]]
+close $file
+puts "ECO check $scene: $route_faults faults left by the detailed route"
+set needed [expr {$slew > 0 || $capacitance > 0 || $setup < 0 || $hold < 0 || $route_faults > 0}]
 set file [open $::env(RESULTS_DIR)/5_4_eco_needed_$scene w]
 puts $file $needed
 close $file
