@@ -809,8 +809,10 @@ Clock tree
   reaches the pin at about 115 ps from the port buffer on placement parasitics.
 - The lane clock gate and the ``cfg_clk`` gate are placed by script next to their loads. The lane clock gate sits
   at the partition's clock pin.
-- SRAM clock pins join the register tree. They are taken off the net before the tree is built, and each is then
-  hung on the leaf net of the register nearest to it, so it is clocked with the logic around it.
+- SRAM clock pins join the register tree. They are taken off the net before the tree is built. Each SRAM then
+  gets a buffer of its own, 2 um outside its edge at the clock pin, fed by the net that feeds the leaf buffer of
+  the register nearest to the pin, so it is clocked with the logic around it and loads no leaf net of the
+  registers.
 
 Timing budgets
 --------------
