@@ -42,7 +42,7 @@ generator now drops it from 10 cycles on. The last runs, on the RTL of this reco
     PASS check-verdict-bound-selftest fails as expected
     PASS check-verdict-closure-selftest fails as expected
     PASS check-axi-launch-selftest fails as expected
-    PASS  coverage     5 of 5 items passed, 24 s
+    PASS  coverage     5 of 5 items passed, 24 s      (lines 99.5%, branches 99.3%)
     PASS  mutants      2 of 2 items passed, 144 s
 
 The surviving mutants are 14, 94 and 105, the same three as in rtl-closure-1, where each is explained (94 is

@@ -24,34 +24,43 @@ changed since. The top `kabru_mte` is **not signed off**. In that run it routed 
 command's 28 checks that apply, but missed setup by 60.9 ps at SS on 613 endpoints, hold by 5.2 ps at FF in
 `scan_shift`, slew on 5 pins at SS, VSS IR drop by 0.013 points and clock-pin slew on 3 pins at TT.
 
-Since then the top's RTL was changed after freeze, with reasons from the review of that run (design review F1 to
-F3): every verdict on a metadata hit now comes within six edges of acceptance, with no exception, the lanes take
-the key from a working copy that a configuration reset alone cannot clear under an open MAC request, and the
-metadata row select is registered (run rtl-closure-1). The bench passes all 15 items with the same line rates,
-and a checker bound into the RTL times 4165 verdicts on hits over all 12 runs, worst 6 edges. The flow gained a
-clock buffer for each SRAM (top-cts-7: worst clock-pin slew 40.2 ps at SS at the clock-tree stage), an M8 grid
-every 10 um over the partition (top-grid-2: VSS 1.41% with SRAM power, as an estimate on the old layout), SRAM
-power in the IR analysis, and read-back of every hand-off view (handoff-1).
+Since then the top's RTL was changed after freeze twice, each time with its reasons. The first change answered
+the review of that run (design review F1 to F3): every verdict on a metadata hit now comes within six edges of
+acceptance, with no exception, the lanes take the key from a working copy that a configuration reset alone cannot
+clear under an open MAC request, and the metadata row select is registered (run rtl-closure-1). Its detailed
+route read -74.2 ps setup on 288 endpoints on the extracted wires (top-route-7), worst from queue heads through
+the line-data arbitration into the 256-bit write select, from the reorder stage into the line buffer's entry
+decode, and from the row select through the field select. The second change, the timing revision T1, registers
+the in-order verdict once more (one cycle more for every response; the verdict bound and the line rates are
+unchanged), keeps every queue head in a register of its own, lets the writers alone choose the line-data write
+data and selects the fields before the row select (run rtl-timing-1). Its review found one fault of the earlier
+RTL, an abort pulse meeting a held MAC verdict (D1), which the revision closes and run power now drives. The
+bench passes all 15 items with the same line rates, and the checker bound into the RTL times 4158 verdicts on
+hits, worst 6 edges.
 
-The new RTL's first global route stopped with an overflow of 300 after 30 extra iterations, with 16% more wire
-than the registered select alone gave, mostly on M6 over the metadata rows. Probes showed a shortage of capacity,
-so global route now keeps 10% of M4 to M7 instead of 15%: the overflow clears in 22 iterations, and the stage's
-timing repair ends at +1.71 ps setup and +10.0 ps hold, from -27.9 ps on 275 endpoints, with the metadata
-cache's row select no longer among the worst paths (top-route-6). Routed in detail, the new RTL leaves one M3
-spacing fault at a metadata macro's edge, and its extracted wires read -74.2 ps setup on 288 endpoints, -10.7 ps
-hold and 153 slew faults before any ECO (top-route-7). The bypass row is no longer among them; the worst now run
-from the new reorder stage to the line buffer's entry state, to the line macros' write data, and from the row
-select through the field select. No ECO, finish or sign-off has run on it, so every sign-off figure of the top
-below that rests on signoff-clean-3 belongs to the RTL before the change. The die outline stays fixed at 210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
+The flow gained a clock buffer for each SRAM, now placed at its clock pin after a buffer 43 um away clocked a
+metadata macro 240 ps late (top-route-8); buffers at the partition's south corners for the 118 nets with pins
+beside it on both sides, whose buffers repair had placed over the partition where its legalizer could not move
+them (DPL-0036, top-route-8); an M8 grid every 10 um over the partition (top-grid-2: VSS 1.41% with SRAM power,
+as an estimate on the old layout); SRAM power in the IR analysis; an ECO that repairs hold against every mode and
+slew at every corner on the extracted wires and routes again the nets of any fault the detailed route left; and
+read-back of every hand-off view (handoff-1).
+
+On the revised RTL, global route has no overflow, 54 endpoints fail before its repair (275 on the closure RTL),
+and the repair ends at +0.85 ps setup and +10.0 ps hold on the route's estimate (top-route-9). Its detailed route
+was at 4 faults after 18 iterations, with about an hour's work of the 64 iterations left, when the work of this
+revision was recorded; no extraction, ECO, finish or sign-off has run on it. Every sign-off figure of the top
+below that rests on signoff-clean-3 belongs to the RTL before both changes. The die outline stays fixed at
+210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL at global route +1.71 ps setup and +10.0 ps hold on the route's estimate; routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO (open) | signoff-clean-3 start 12, 12b85a3; top-route-6 probe and top-route-7, 4d8df34 with 10% reserve |
-| tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates (TAG_WRITE, WRITE_TAG) about 2.5, since each closes acceptance for a cycle | rtl-closure-1 bench, be82933 |
-| MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-closure-1 bench, be82933 |
-| tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4165 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions | rtl-closure-1, `make check-verdict-bound`, be82933 |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO. The timing revision at global route +0.85 ps setup and +10.0 ps hold on the route's estimate, from -15.0 ps on 54 endpoints; not yet extracted (open) | signoff-clean-3 start 12, 12b85a3; top-route-7, 4d8df34; top-route-9, 6d67e0a |
+| tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates (TAG_WRITE, WRITE_TAG) about 2.5, since each closes acceptance for a cycle | rtl-timing-1 bench, 5ab31e9 |
+| MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-timing-1 bench, 5ab31e9 |
+| tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4158 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions. Responses leave one cycle after the verdict stage, 7 edges after acceptance with nothing older | rtl-timing-1, `make check-verdict-bound`, 466c959 |
 | lanes | 4 to 8, planned 6 | 6 | |
-| instances | planned 38,000 in `kabru_mac` and 64,000 at the top (the first synthesis; the requirements estimated 50,000 with 28,000 in the lanes) | after synthesis 37,213 in `kabru_mac` and 67,817 at the top with the closure RTL (63,434 before it); 39,757 and 70,810 in the final netlists of signoff-clean-3 | top-route-6, 4d8df34; signoff-clean-3 start 12, 12b85a3 |
+| instances | planned 38,000 in `kabru_mac` and 64,000 at the top (the first synthesis; the requirements estimated 50,000 with 28,000 in the lanes) | after synthesis 37,213 in `kabru_mac` and 72,489 at the top with the timing revision (67,817 with the closure RTL, 63,434 before it); 39,757 and 70,810 in the final netlists of signoff-clean-3 | top-route-9, 6d67e0a; signoff-clean-3 start 12, 12b85a3 |
 | starting utilization | 53% | 52.7% by the plan's count at the floorplan, 55.3% final (62.0% and 63.8% as the tools count at the top with `kabru_mac` as a box, 54.3% and 58.5% in `kabru_mac`) | signoff-clean-3 start 12, 12b85a3 |
 | outline | about 1.3 times as tall as wide | die 210.006 x 272.16 um, `kabru_mac` 114.804 x 90.18 um, fixed at RTL freeze | top-place-7, 49f0aad |
 | SLVT share | at most 35% of cells | 18.3% of 110,567 cells in both final netlists (17.8% at the top, 19.2% in `kabru_mac`) | signoff-clean-3 start 12, 12b85a3 |
@@ -61,8 +70,8 @@ below that rests on signoff-clean-3 belongs to the RTL before the change. The di
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 6.48 um outside the partition | signoff-clean-3 start 12, 12b85a3 |
 | power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | no unknown in 11,359 always-on flop and SRAM output bits, 71 clamps and 12 control outputs over two power cycles, on both final netlists | signoff-clean-3 start 12, 12b85a3 |
 | scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,168 to 2,171 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists | signoff-clean-3 start 12, 12b85a3 |
-| coverage | 90% of lines and branches | `kabru_mte` 99.5% and 99.4% (two exclusions with reasons), `kabru_mac` 100% | rtl-closure-1, 5330904; mac-signoff-3, 7798ef8 |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 and 18 (survivor 94 is caught by `make check-verdict-closure-selftest`), `kabru_mac` 30 and 17 | rtl-closure-1, 5330904; mac-signoff-3, 7798ef8 |
+| coverage | 90% of lines and branches | `kabru_mte` 99.5% and 99.3% (two exclusions with reasons), `kabru_mac` 100% | rtl-timing-1, 5ab31e9; rtl-closure-1, 5330904; mac-signoff-3, 7798ef8 |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 and 18 (survivor 94 is caught by `make check-verdict-closure-selftest`; the same three survivors on the timing revision), `kabru_mac` 30 and 17 | rtl-timing-1, 5ab31e9; rtl-closure-1, 5330904; mac-signoff-3, 7798ef8 |
 
 The top's figures rest on its extracted wires, and on the kit's fakeram views, which have one timing table for
 every corner.
@@ -70,19 +79,19 @@ every corner.
 Closed: the specification, interface, integration notes and design review (with the rows of the closure changes
 and their review); the Murphi models (`make model`); the RTL of both levels, with the closure changes at the top;
 the bench with 12 runs, coverage and mutants on both levels, and the verdict-bound check on the RTL with its
-selftests; `make signoff` from a clean checkout through both levels (signoff-clean-3, start 12); `kabru_mac` to
+selftests, which count the abort pulses that meet a held MAC verdict; `make signoff` from a clean checkout through both levels (signoff-clean-3, start 12); `kabru_mac` to
 GDS and signed off, with its hand-off views; the UPF of both levels; the hand-off of both levels with every view
 read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build); the IR budget over both levels
 (`make check-ir-budget`); `make ci` (run ci-18).
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's timing on the closure RTL. With 10% reserve on M4 to M7 global route has no overflow and ends at
-  +1.71 ps setup (top-route-6), and the detailed route leaves one M3 spacing fault and reads -74.2 ps setup,
-  -10.7 ps hold and 153 slew faults on the extracted wires (top-route-7). The next causes to address are the
-  reorder stage's done event, which should leave a register, the field select after the row merge, and the ECO's
-  repair on the extracted wires. On the RTL before the change, the routed top missed setup by 60.9 ps and hold in
-  `scan_shift` by 5.2 ps (signoff-clean-3).
+- The top's timing. The timing revision meets setup and hold at global route (top-route-9), but its detailed
+  route, extraction and ECO have not finished, and the route's estimate has read well above the extracted wires
+  before: +1.71 ps at global route against -74.2 ps extracted for the closure RTL (top-route-7). On the nets of
+  its three worst paths the extracted load was 25% to 60% above the estimate, and a uniform scale of the
+  estimate does not reproduce the extraction (top-route-9). On the RTL before both
+  changes the routed top missed setup by 60.9 ps and hold in `scan_shift` by 5.2 ps (signoff-clean-3).
 - Hold in `scan_shift` and slew at every corner: the ECO stage now repairs both against every mode and corner
   on the extracted wires. On signoff-clean-3's pre-ECO wires its session reaches +10.01 ps hold in every mode and
   no slew fault at SS, TT or FF, and the partition's ECO routes clean with it (top-eco-2), but no top has been
