@@ -57,8 +57,8 @@ path, with the same netlist. The three worst extracted paths read::
     st_color[18]                                           +74.2 ps    -41.2 ps
 
 Most of the difference sits on long nets with many loads: the extracted load of the nets on these paths was
-25% to 60% above the estimate (for example 10.9 fF against 17.7 fF at ``_109392_/Y``), and a wire to one NOR2
-input took 176 ps against 88 ps. Scaling every layer's resistance and capacitance in the estimate does not
+25% to 60% above the estimate (for example 10.9 fF against 17.7 fF at ``_109392_/Y``), and the stage of one NOR2, the wire to its
+input and the gate took 176 ps against 88 ps. Scaling every layer's resistance and capacitance in the estimate does not
 reproduce the extraction: 1.6 times the resistance gives -75.2 ps worst but -17,838 ps of total negative slack
 on 1,160 endpoints, against -6,851 ps on 288 extracted. The revision therefore shortened the paths themselves,
 and the ECO repairs on the extracted wires; no margin was added to the estimate.
