@@ -83,3 +83,6 @@ top-eco-2,kabru_mte,5_4_eco,10.45,,10.01,,,,,36a3f64,ECO repair session on signo
 top-eco-2,kabru_mac,5_4_eco,119.02,,9.94,,0,,,36a3f64,the partition's ECO end to end with the new stage: route clean, no slew fault at any corner
 ci-18,kabru_mte,3_3_place_gp,,,,,,,,36a3f64,.ci/run from a fresh clone with an empty HOME in 12.5 min with the multi-mode ECO stage: every step passed
 top-route-8,kabru_mte,5_1_grt,,,,0,,36710,72489,5ab31e9,timing revision T1 from synthesis: overflow cleared in 25 iterations at 1248649 um; repair_design stopped with DPL-0036 on 5 long-wire buffers over the partition; SRAM clock buffers found 43 um from their pins
+rtl-timing-1,kabru_mte,bench,,,,,,,72489,5ab31e9,timing revision T1: bench 15/15 with responses one cycle later; verdict bound 4158 verdicts worst 6 edges; coverage 99.5/99.3; mutants with no new survivor; review D1 to D6
+ci-19,kabru_mte,3_3_place_gp,,,,,,,,ea9ee42,.ci/run from a fresh clone with an empty HOME in 15.0 min on the timing revision: every step passed
+top-route-9,kabru_mte,5_1_grt,0.85,0,10.0,0,,36710,72489,6d67e0a,timing revision with 140 corner buffers and SRAM clock buffers at their pins: 54 endpoints at -15.0 ps before repair; 1249049 um of wire; detailed route at 4 faults after 18 iterations when recorded
