@@ -85,4 +85,5 @@ ci-18,kabru_mte,3_3_place_gp,,,,,,,,36a3f64,.ci/run from a fresh clone with an e
 top-route-8,kabru_mte,5_1_grt,,,,0,,36710,72489,5ab31e9,timing revision T1 from synthesis: overflow cleared in 25 iterations at 1248649 um; repair_design stopped with DPL-0036 on 5 long-wire buffers over the partition; SRAM clock buffers found 43 um from their pins
 rtl-timing-1,kabru_mte,bench,,,,,,,72489,5ab31e9,timing revision T1: bench 15/15 with responses one cycle later; verdict bound 4158 verdicts worst 6 edges; coverage 99.5/99.3; mutants with no new survivor; review D1 to D6
 ci-19,kabru_mte,3_3_place_gp,,,,,,,,ea9ee42,.ci/run from a fresh clone with an empty HOME in 15.0 min on the timing revision: every step passed
-top-route-9,kabru_mte,5_1_grt,0.85,0,10.0,0,,36710,72489,6d67e0a,timing revision with 140 corner buffers and SRAM clock buffers at their pins: 54 endpoints at -15.0 ps before repair; 1249049 um of wire; detailed route at 4 faults after 18 iterations when recorded
+top-route-9,kabru_mte,5_1_grt,0.85,0,10.0,0,,36710,72489,6d67e0a,timing revision with 140 corner buffers and SRAM clock buffers at their pins: 54 endpoints at -15.0 ps before repair; 1249049 um of wire; detailed route held 4 faults from iteration 10 to 33 and was stopped for time
+ci-20,kabru_mte,3_3_place_gp,,,,,,,,7af2070,.ci/run from a fresh clone with an empty HOME in 20.5 min beside a detailed route: every step passed with the D1 selftests

@@ -45,6 +45,26 @@ overflow in 25 extra iterations at 1,249,049 um of wire, and this time the repai
      - 1,197,840 um
      - 1,249,049 um
 
+Detailed route
+--------------
+
+The detailed route started at 21:32 with 12 threads and peaked at 40.0 GB. It went from 47,879 faults after
+the first pass to 884, 157 and 63, where it stayed for three iterations of about five minutes each, and reached 4
+at iteration 10. From there it held 4 faults through iteration 33, when it was stopped at 23:29 because the
+remaining iterations would not end inside the session. The four faults lie on the east pin edge of
+``u_meta_data_3_0``, the macro of top-route-7's one fault::
+
+    violation type: Short
+        srcs: net:net20770 net:net20651
+        bbox = (141.9220, 82.0480) - (142.3070, 82.0800) on Layer M6
+    violation type: Metal Spacing
+        srcs: net:net20600 inst:u_core.u_meta_cache.u_meta_data_3_0.u_macro
+        bbox = (142.2530, 75.6360) - (142.2670, 75.6540) on Layer M2
+
+Three are M6 shorts between nets that reach the macro's pins at that edge, and one is an M2 spacing to the
+macro. The ECO now routes the nets of such faults again; it did not run here. Not run: the extraction, the ECO,
+the finish and sign-off of this database.
+
 The route's estimate and the extraction
 ---------------------------------------
 

@@ -48,8 +48,8 @@ read-back of every hand-off view (handoff-1).
 
 On the revised RTL, global route has no overflow, 54 endpoints fail before its repair (275 on the closure RTL),
 and the repair ends at +0.85 ps setup and +10.0 ps hold on the route's estimate (top-route-9). Its detailed route
-was at 4 faults after 18 iterations, with about an hour's work of the 64 iterations left, when the work of this
-revision was recorded; no extraction, ECO, finish or sign-off has run on it. Every sign-off figure of the top
+reached 4 faults, all at one metadata macro's pin edge, and held them from iteration 10 to 33, when it was
+stopped because the session's time ran out; no extraction, ECO, finish or sign-off has run on it. Every sign-off figure of the top
 below that rests on signoff-clean-3 belongs to the RTL before both changes. The die outline stays fixed at
 210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
 
@@ -82,7 +82,7 @@ the bench with 12 runs, coverage and mutants on both levels, and the verdict-bou
 selftests, which count the abort pulses that meet a held MAC verdict; `make signoff` from a clean checkout through both levels (signoff-clean-3, start 12); `kabru_mac` to
 GDS and signed off, with its hand-off views; the UPF of both levels; the hand-off of both levels with every view
 read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build); the IR budget over both levels
-(`make check-ir-budget`); `make ci` (run ci-18).
+(`make check-ir-budget`); `make ci` (run ci-20).
 
 Open, each with its figure in `signoff/pending`:
 
