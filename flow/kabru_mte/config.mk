@@ -114,6 +114,11 @@ export ENABLE_RESISTANCE_AWARE = 1
 # since its first route on the top's wires stopped with DRT-1231 there (top-eco-1).
 export KABRU_ECO_EDGE_PINS = 1
 
+# The detailed route of top-route-9 came down to 4 faults at its twelfth iteration and held them
+# through iteration 33, 55 minutes more. The ECO routes the nets named in a fault again, so the
+# detailed route stops after iteration 13 and hands what it leaves to the ECO.
+export DETAILED_ROUTE_END_ITERATION = 14
+
 # ECO
 # The ECO also times sign-off's typical corner, whose views the flow does not otherwise load.
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(PLATFORM_DIR)/lib/NLDM/fakeram7_64x256.lib \
