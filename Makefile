@@ -228,7 +228,7 @@ SIGNOFF_JOBS ?= 4
 STEP_DIR := $(SIGNOFF_OUT)/steps
 AFTER_SIGNOFF := $(filter check-flat-timing check-clock-tree check-ir-budget,$(OWN_CHECKS))
 AFTER_TOP := $(OWN_SELFTESTS) $(filter-out $(AFTER_SIGNOFF),$(OWN_CHECKS)) handoff picture-top-final
-SIGNOFF_STEPS := build-mac build-top signoff-mac signoff-top $(AFTER_TOP) $(AFTER_SIGNOFF)
+SIGNOFF_STEPS := build-mac build-top signoff-mac signoff-top release-mac release-top $(AFTER_TOP) $(AFTER_SIGNOFF)
 
 .PHONY: signoff signoff-mac signoff-top build-mac build-top $(addprefix step-,$(SIGNOFF_STEPS))
 signoff:
@@ -244,6 +244,8 @@ STEP_NEEDS_signoff-mac := build-mac
 STEP_NEEDS_signoff-top := build-top
 STEP_NEEDS_handoff := build-top
 STEP_NEEDS_picture-top-final := build-top
+STEP_NEEDS_release-mac := signoff-mac
+STEP_NEEDS_release-top := signoff-top
 
 $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 	@if [ -n "$(STEP_NEEDS_$*)" ] && ! grep -q '^PASS' $(STEP_DIR)/$(STEP_NEEDS_$*).result 2>/dev/null; then \
@@ -254,6 +256,8 @@ $(addprefix step-,$(SIGNOFF_STEPS)): step-%:
 
 step-build-top step-signoff-mac: step-build-mac
 step-signoff-top: step-build-top step-signoff-mac
+step-release-mac: step-signoff-mac
+step-release-top: step-signoff-top
 $(addprefix step-,$(AFTER_TOP)): step-build-top
 $(addprefix step-,$(AFTER_SIGNOFF)): step-signoff-top
 
@@ -266,6 +270,20 @@ signoff-mac: $(MAC_STAMPS)/views_final.done
 signoff-top: $(TOP_STAMPS)/final.done
 	$(SIGNOFF) run signoff/kabru_mte.toml -j $(SIGNOFF_JOBS) --record -D mac_views=$(call rel,$(MAC_WORK)/views) \
 		--out $(call rel,$(SIGNOFF_OUT)/kabru_mte)
+
+# RELEASE
+# The release bars are applied to a level only once its sign-off has passed, since an open item
+# fails them. The sign-off command exits 0 on an open verdict too, so its report is read here.
+RELEASE_LEVEL_mac := kabru_mac
+RELEASE_LEVEL_top := kabru_mte
+RELEASE_VARS_top := -D mac_views=$(call rel,$(MAC_WORK)/views)
+.PHONY: release-mac release-top
+release-mac release-top: release-%:
+	@verdict=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["verdict"])' \
+		$(SIGNOFF_OUT)/$(RELEASE_LEVEL_$*)/report.json) || exit 1; \
+	if [ "$$verdict" != PASS ]; then echo "release bars of $(RELEASE_LEVEL_$*) not applied: its sign-off verdict is $$verdict"; exit 1; fi
+	$(SIGNOFF) run signoff/$(RELEASE_LEVEL_$*).toml -j $(SIGNOFF_JOBS) --release $(RELEASE_VARS_$*) \
+		--out $(call rel,$(SIGNOFF_OUT)/$(RELEASE_LEVEL_$*).release)
 
 # ==============================================================================
 # MODELS, BENCH AND CI

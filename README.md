@@ -117,7 +117,7 @@ gate-level checks), Python 3, with KLayout's Python module and NumPy for the pic
 | command | what it does |
 |---|---|
 | `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the verdict-bound check and the bench selftests, the top through global placement on the partition's abstract, the early sign-off run of both levels and the floorplan check |
-| `make signoff` | both levels rebuilt to GDS where their inputs changed, ECOs included, the sign-off command on each, the project's own checks and their selftests, and the hand-off views in `build/handoff/` |
+| `make signoff` | both levels rebuilt to GDS where their inputs changed, ECOs included, the sign-off command on each, its release bars (`--release`) on each level whose sign-off passed, the project's own checks and their selftests, and the hand-off views in `build/handoff/` |
 | `make final-mac`, `make final-top` | each level through routing, ECO and GDS (`NUM_CORES`, default 4); `place-*`, `cts-*`, `route-*` and `eco-*` stop earlier |
 | `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, UPF, pin order, scan chains and bump map of both levels, then `make handoff-check`, which reads each view back in sta, OpenROAD and KLayout |
 | `make early-mac`, `make early-top` | `signoff run --early` on the placed database |
