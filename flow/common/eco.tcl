@@ -212,20 +212,58 @@ source_env_var_if_exists FASTROUTE_TCL
 set grt_args {-congestion_iterations 30 -verbose}
 if {[env_var_exists_and_non_empty GLOBAL_ROUTE_ARGS]} { set grt_args $::env(GLOBAL_ROUTE_ARGS) }
 if {[env_var_equals ENABLE_RESISTANCE_AWARE 1]} { lappend grt_args -resistance_aware }
-set route_args [list -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -verbose 1]
-proc route_eco {block grt_args route_args} {
-  for {set attempt 1} {1} {incr attempt} {
+set route_report $::env(REPORTS_DIR)/5_4_eco_drc.rpt
+set route_args [list -output_drc $route_report -verbose 1]
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+
+# Removes the wires of every net named in a fault of a router's report.
+proc unroute_fault_nets {block report} {
+  set file [open $report r]
+  set entries [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
+  close $file
+  set count 0
+  foreach entry $entries {
+    set net [$block findNet [string range $entry 4 end]]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr count
+    }
+  }
+  return $count
+}
+
+proc route_faults {report} {
+  set file [open $report r]
+  set faults [regexp -all {violation type:} [read $file]]
+  close $file
+  return $faults
+}
+
+# A route that ends with faults left gives up their nets and routes them again, up to three times.
+# The ECO route of top-route-10 held 2 faults from its sixteenth iteration past its twentieth, so
+# the route stops at the level's iteration cap and the nets of what it leaves start afresh.
+proc route_eco {block grt_args route_args route_report} {
+  set stops 0
+  set rounds 0
+  while {1} {
     if {[env_var_equals KABRU_ECO_EDGE_PINS 1]} {
       unroute_edge_pins $block
     }
     global_route {*}$grt_args
-    if {![catch {detailed_route {*}$route_args} message]} break
-    if {$attempt > 3 || ![regexp {DRT-1231} $message]} {
+    if {![catch {detailed_route {*}$route_args} message]} {
+      set faults [route_faults $route_report]
+      if {$faults == 0 || $rounds == 3} break
+      incr rounds
+      puts "ECO: route round $rounds left $faults faults, [unroute_fault_nets $block $route_report] of their nets unrouted"
+      continue
+    }
+    incr stops
+    if {$stops > 3 || ![regexp {DRT-1231} $message]} {
       error $message
     }
     set pin [blocked_pin]
-    if {$attempt == 3 || $pin eq ""} {
-      set attempt 3
+    if {$stops == 3 || $pin eq ""} {
+      set stops 3
       set destroyed 0
       foreach net [$block getNets] {
         if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -233,35 +271,25 @@ proc route_eco {block grt_args route_args} {
           incr destroyed
         }
       }
-      puts "ECO: route attempt $attempt stopped at $pin, all $destroyed wires removed"
+      puts "ECO: route attempt $stops stopped at $pin, all $destroyed wires removed"
       continue
     }
     set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
     if {$inst eq "NULL"} {
       error $message
     }
-    puts "ECO: route attempt $attempt stopped at $pin, [unroute_cell $inst] nets of [$inst getName] unrouted"
+    puts "ECO: route attempt $stops stopped at $pin, [unroute_cell $inst] nets of [$inst getName] unrouted"
   }
 }
+
 # The nets named in a fault that the detailed route left lose their wires, so that the route below
 # takes them again around the new cells. The routed top of top-route-7 kept one M3 spacing fault
 # between a net and a metadata macro after 60 iterations.
-set file [open $::env(REPORTS_DIR)/5_route_drc.rpt r]
-set fault_nets [lsort -unique [regexp -all -inline {net:\S+} [read $file]]]
-close $file
-set unrouted 0
-foreach entry $fault_nets {
-  set net [$block findNet [string range $entry 4 end]]
-  if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr unrouted
-  }
-}
-puts "ECO: $unrouted nets in faults of the detailed route unrouted"
+puts "ECO: [unroute_fault_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt] nets in faults of the detailed route unrouted"
 
-route_eco $block $grt_args $route_args
+route_eco $block $grt_args $route_args $route_report
 if {[repair_antennas]} {
-  route_eco $block $grt_args $route_args
+  route_eco $block $grt_args $route_args $route_report
 }
 check_antennas -report_file $::env(REPORTS_DIR)/5_4_eco_antennas.log
 if {![design_is_routed]} {
