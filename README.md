@@ -47,15 +47,19 @@ slew at every corner on the extracted wires and routes again the nets of any fau
 read-back of every hand-off view (handoff-1).
 
 On the revised RTL, global route has no overflow, 54 endpoints fail before its repair (275 on the closure RTL),
-and the repair ends at +0.85 ps setup and +10.0 ps hold on the route's estimate (top-route-9). Its detailed route
-reached 4 faults, all at one metadata macro's pin edge, and held them from iteration 10 to 33, when it was
-stopped because the session's time ran out; no extraction, ECO, finish or sign-off has run on it. Every sign-off figure of the top
+and the repair ends at +0.85 ps setup and +10.0 ps hold on the route's estimate (top-route-9). Its detailed route,
+now stopped after iteration 14, leaves 4 faults at one metadata macro's pin edge for the ECO (top-route-10). On
+the extracted wires it misses setup by 136.5 ps on 424 endpoints at SS, with 129 slew faults, where the estimate
+read -0.5 ps: the wire delay and slew at the far loads of widely spread nets are well above the estimate, and
+hold meets (+3.3 ps at FF). The ECO's repairs on the extracted wires of every mode and corner end its session at
++11.2 ps setup and +10.0 ps hold, with 13 slew faults left at SS; its route was still running when this was
+written, so no extracted figure after the ECO, and no finish or sign-off of the revision, exists yet. Every sign-off figure of the top
 below that rests on signoff-clean-3 belongs to the RTL before both changes. The die outline stays fixed at
 210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO. The timing revision at global route +0.85 ps setup and +10.0 ps hold on the route's estimate, from -15.0 ps on 54 endpoints; not yet extracted (open) | signoff-clean-3 start 12, 12b85a3; top-route-7, 4d8df34; top-route-9, 6d67e0a |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO. The timing revision at global route +0.85 ps setup and +10.0 ps hold on the route's estimate, from -15.0 ps on 54 endpoints; routed in detail -136.5 ps setup on 424 endpoints and +3.3 ps hold on the extracted wires before the ECO, +11.2 ps and +10.0 ps in the ECO's session after its repairs, not yet routed and extracted (open) | signoff-clean-3 start 12, 12b85a3; top-route-7, 4d8df34; top-route-9, 6d67e0a; top-route-10, 18ffcb2 |
 | tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates (TAG_WRITE, WRITE_TAG) about 2.5, since each closes acceptance for a cycle | rtl-timing-1 bench, 5ab31e9 |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-timing-1 bench, 5ab31e9 |
 | tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4158 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions. Responses leave one cycle after the verdict stage, 7 edges after acceptance with nothing older | rtl-timing-1, `make check-verdict-bound`, 466c959 |
@@ -86,12 +90,13 @@ read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build);
 
 Open, each with its figure in `signoff/pending`:
 
-- The top's timing. The timing revision meets setup and hold at global route (top-route-9), but its detailed
-  route, extraction and ECO have not finished, and the route's estimate has read well above the extracted wires
-  before: +1.71 ps at global route against -74.2 ps extracted for the closure RTL (top-route-7). On the nets of
-  its three worst paths the extracted load was 25% to 60% above the estimate, and a uniform scale of the
-  estimate does not reproduce the extraction (top-route-9). On the RTL before both
-  changes the routed top missed setup by 60.9 ps and hold in `scan_shift` by 5.2 ps (signoff-clean-3).
+- The top's timing. The timing revision meets setup and hold at global route (top-route-9), and its detailed
+  route misses setup by 136.5 ps on 424 endpoints on the extracted wires, with 129 slew faults at SS
+  (top-route-10). The estimate and the extraction differ most in the wire delay and slew at the far loads of
+  widely spread nets (one stage 102.6 ps against 163.8 ps), while the wire capacitance on the 14 worst paths is
+  only 9% above the estimate. The ECO's repairs bring its session to +11.2 ps setup and +10.0 ps hold; the
+  figure after its route is not yet taken. On the RTL before both changes the routed top missed setup by
+  60.9 ps and hold in `scan_shift` by 5.2 ps (signoff-clean-3).
 - Hold in `scan_shift` and slew at every corner: the ECO stage now repairs both against every mode and corner
   on the extracted wires. On signoff-clean-3's pre-ECO wires its session reaches +10.01 ps hold in every mode and
   no slew fault at SS, TT or FF, and the partition's ECO routes clean with it (top-eco-2), but no top has been
@@ -104,8 +109,8 @@ Open, each with its figure in `signoff/pending`:
   clock pin whether accessed or not, and `power.macro_mw` adds 3 mW times the access rate on top, as the
   specification's power section states. The drop meets its shares even so.
 - Global route's timing repair keeps `-max_iterations 170`, since without it OpenROAD crashed in pin access
-  (signoff-clean-3); the cause of that crash was not found. A top detailed route takes about an hour and 36 GB,
-  so only one runs at a time on this machine.
+  (signoff-clean-3); the cause of that crash was not found. A top detailed route takes an hour and a half and
+  39 GB, and the top's ECO route as much memory, so only one runs at a time on this machine (top-route-10).
 
 ## Use
 
