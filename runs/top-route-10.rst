@@ -76,8 +76,10 @@ buffered the far loads. The route then took 552 nets of new and changed cells, t
 route's faults and 305 nets with a wire on a gcell edge inside a pin. It went from 13,002 faults to 3 at
 iteration 12 and 2 at iteration 16, and held 2 from there.
 
-When this record was written the ECO's route was at iteration 51 of its 64, still with 2 faults, at about five
-minutes an iteration. The ECO now stops its route at the level's iteration cap (14 at the top) and routes the
-nets of the faults that remain again, up to three rounds (commit 835e67c); this run used the earlier script.
+The ECO's route was stopped at 04:56, at iteration 52 of its 64, still holding 2 faults, where its stubborn-tile
+iterations had come to about ten minutes each. The machine went to the clean ``make signoff`` run instead
+(release-1). The ECO now stops its route at the level's iteration cap (14 at the top) and routes the nets of
+the faults that remain again, up to three rounds (commit 835e67c); this run used the earlier script.
 
-Not run yet: the extraction after the ECO's route, the finish, and the sign-off of this database.
+Not run: the extraction after the ECO's route, the finish, and the sign-off of this database, which was not
+written.

@@ -52,8 +52,9 @@ now stopped after iteration 14, leaves 4 faults at one metadata macro's pin edge
 the extracted wires it misses setup by 136.5 ps on 424 endpoints at SS, with 129 slew faults, where the estimate
 read -0.5 ps: the wire delay and slew at the far loads of widely spread nets are well above the estimate, and
 hold meets (+3.3 ps at FF). The ECO's repairs on the extracted wires of every mode and corner end its session at
-+11.2 ps setup and +10.0 ps hold, with 13 slew faults left at SS; its route was still running when this was
-written, so no extracted figure after the ECO, and no finish or sign-off of the revision, exists yet. Every sign-off figure of the top
++11.2 ps setup and +10.0 ps hold, with 13 slew faults left at SS; its route held 2 faults from iteration 16 and
+was stopped at iteration 52, so no extracted figure after the ECO, and no finish or sign-off of the revision,
+exists yet. Every sign-off figure of the top
 below that rests on signoff-clean-3 belongs to the RTL before both changes. The die outline stays fixed at
 210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
 
@@ -90,12 +91,17 @@ read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build);
 
 Open, each with its figure in `signoff/pending`:
 
+- Release 1.0. No clean `make signoff` has run on the revised RTL. One started from a clean checkout at commit
+  843b9e7 (release-1), and at the stage times of top-route-9 and top-route-10 (synthesis to clock tree
+  30 minutes, global route 70, detailed route 90, the ECO about two hours before its route was capped, the
+  partition about 90 minutes ahead of the top) it takes longer than one working session; it goes on from its
+  content stamps in the same build folder.
 - The top's timing. The timing revision meets setup and hold at global route (top-route-9), and its detailed
   route misses setup by 136.5 ps on 424 endpoints on the extracted wires, with 129 slew faults at SS
   (top-route-10). The estimate and the extraction differ most in the wire delay and slew at the far loads of
   widely spread nets (one stage 102.6 ps against 163.8 ps), while the wire capacitance on the 14 worst paths is
-  only 9% above the estimate. The ECO's repairs bring its session to +11.2 ps setup and +10.0 ps hold; the
-  figure after its route is not yet taken. On the RTL before both changes the routed top missed setup by
+  only 9% above the estimate. The ECO's repairs bring its session to +11.2 ps setup and +10.0 ps hold; its
+  route held 2 faults past iteration 50 and was stopped, so the figure after it is not yet taken. On the RTL before both changes the routed top missed setup by
   60.9 ps and hold in `scan_shift` by 5.2 ps (signoff-clean-3).
 - Hold in `scan_shift` and slew at every corner: the ECO stage now repairs both against every mode and corner
   on the extracted wires. On signoff-clean-3's pre-ECO wires its session reaches +10.01 ps hold in every mode and
