@@ -90,3 +90,4 @@ ci-20,kabru_mte,3_3_place_gp,,,,,,,,7af2070,.ci/run from a fresh clone with an e
 top-route-10,kabru_mte,5_2_route,-136.53,-10398.26,3.31,0,4,,,18ffcb2,detailed route of top-route-9's global route stopped after iteration 14 at 12 threads: 92 min at 39.2 GB; 4 faults at u_meta_data_3_0's pin edge; extracted: 424 endpoints fail at SS where the estimate read -0.52; 129 slew faults at SS
 top-route-10,kabru_mte,5_4_eco,11.15,,10.03,,,,,18ffcb2,ECO session on the extracted wires of every mode and corner: 152 slew buffers in 179 nets and 73 threshold-voltage swaps; 13 slew faults left at SS; its route held 2 faults from iteration 16 and was stopped at iteration 52
 ci-21,kabru_mte,3_3_place_gp,,,,,,,,835e67c,.ci/run from a fresh clone with an empty HOME in 18.6 min beside the top's ECO route: every step passed with the capped ECO route and the release steps
+ci-22,kabru_mte,3_3_place_gp,,,,,,,,6b4b07d,.ci/run from a fresh clone with an empty HOME in 19.0 min beside release-1's partition build: every step passed
