@@ -46,20 +46,34 @@ endef
 # ECO STEPS
 # The routed wires are extracted once. Each mode of the level is then checked at each corner in a
 # session of its own, as sign-off times them, and each check writes its mode's constraints with the
-# reference pins of its corner. Where one of them breaks a limit, the
-# ECO repairs every mode at every corner in one session. $(1) is the level's ORFS command, $(2)
+# reference pins of its corner. Where one of them breaks a limit, the ECO repairs every mode at every
+# corner in one session, routes, and extracts its wires again. Up to ECO_ROUNDS rounds run, each
+# checking what the one before it wrote: the first ECO of top-route-10 took the extracted -136.5 ps
+# to +11.2 ps in its session, on an estimate of the wires that its route then changes, so a second
+# round checks the routed result and repairs what is left. $(1) is the level's ORFS command, $(2)
 # its results, $(3) its modes.
 ECO_CORNERS := slow typical fast
+ECO_ROUNDS  := 2
 define orfs_eco
-rm -f $(2)/5_4_eco_needed_*
 $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-for mode in $(3); do for corner in $(ECO_CORNERS); do \
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=5_4_eco_check_$${mode}_$${corner} \
-		KABRU_MODES=$${mode} KABRU_ECO_CORNERS=$${corner} || exit 1; \
-done; done
-if grep -qx 1 $(2)/5_4_eco_needed_*; then \
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=5_4_eco KABRU_MODES='$(3)' KABRU_ECO_CORNERS='$(ECO_CORNERS)'; \
-else cp $(2)/5_3_fillcell.odb $(2)/5_route.odb; fi
+inputs="KABRU_ECO_DB=5_3_fillcell.odb KABRU_ECO_SPEF=5_4_eco_check.spef KABRU_ECO_FAULTS=5_route_drc.rpt"; \
+stem=5_4_eco; \
+for round in $$(seq 1 $(ECO_ROUNDS)); do \
+	rm -f $(2)/5_4_eco_needed_*; \
+	for mode in $(3); do for corner in $(ECO_CORNERS); do \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=$${stem}_check_$${mode}_$${corner} \
+			KABRU_MODES=$${mode} KABRU_ECO_CORNERS=$${corner} $$inputs || exit 1; \
+	done; done; \
+	if ! grep -qx 1 $(2)/5_4_eco_needed_*; then \
+		echo "ECO round $$round: every mode meets its limits at every corner"; \
+		if [ $$round = 1 ]; then cp $(2)/5_3_fillcell.odb $(2)/5_route.odb; fi; \
+		break; \
+	fi; \
+	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$$stem KABRU_ECO_LOG=$$stem.log \
+		KABRU_MODES='$(3)' KABRU_ECO_CORNERS='$(ECO_CORNERS)' $$inputs || exit 1; \
+	inputs="KABRU_ECO_DB=5_route.odb KABRU_ECO_SPEF=5_4_eco_after.spef KABRU_ECO_FAULTS=5_4_eco_drc.rpt"; \
+	stem=5_4_eco_$$((round + 1)); \
+done
 endef
 ECO_SCRIPTS := flow/common/kit_libraries.tcl flow/common/eco_load.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/eco.tcl
 
@@ -98,7 +112,7 @@ $(MAC_STAMPS)/route.hash: FORCE
 
 $(MAC_STAMPS)/eco.hash: FORCE
 	$(call update_stamp,$@,cat $(ECO_SCRIPTS) $(foreach mode,$(MAC_MODES),constraints/kabru_mac_$(mode).sdc); \
-		$(call config_section,$(MAC_CONFIG),ECO); echo '$(MAC_MODES) $(ECO_CORNERS)')
+		$(call config_section,$(MAC_CONFIG),ECO); echo '$(MAC_MODES) $(ECO_CORNERS) $(ECO_ROUNDS)')
 
 $(MAC_STAMPS)/final.hash: FORCE
 	$(call update_stamp,$@,$(call config_section,$(MAC_CONFIG),FINISH))

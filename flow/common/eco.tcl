@@ -8,7 +8,7 @@ source [file join [file dirname [info script]] eco_load.tcl]
 # (top-final-1). The placement's Steiner estimate is therefore made first: the SPEF replaces it
 # on every net that it holds, and new nets get the estimate.
 estimate_parasitics -placement
-read_extracted $::env(RESULTS_DIR)/5_4_eco_check.spef
+read_extracted $eco_spef
 
 # CONSTRAINTS
 # Every mode at every corner, each scene with its mode's constraints as the check at its corner
@@ -183,7 +183,7 @@ proc unroute_edge_pins {block} {
 
 # The router's error names the pin in the log only.
 proc blocked_pin {} {
-  set file [open $::env(LOG_DIR)/5_4_eco.log r]
+  set file [open $::eco_log r]
   set log [read $file]
   close $file
   set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $log]
@@ -285,7 +285,7 @@ proc route_eco {block grt_args route_args route_report} {
 # The nets named in a fault that the detailed route left lose their wires, so that the route below
 # takes them again around the new cells. The routed top of top-route-7 kept one M3 spacing fault
 # between a net and a metadata macro after 60 iterations.
-puts "ECO: [unroute_fault_nets $block $::env(REPORTS_DIR)/5_route_drc.rpt] nets in faults of the detailed route unrouted"
+puts "ECO: [unroute_fault_nets $block $eco_faults] nets in faults of the detailed route unrouted"
 
 route_eco $block $grt_args $route_args $route_report
 if {[repair_antennas]} {

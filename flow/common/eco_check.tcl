@@ -1,6 +1,6 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 source [file join [file dirname [info script]] eco_load.tcl]
-read_extracted $::env(RESULTS_DIR)/5_4_eco_check.spef
+read_extracted $eco_spef
 
 # CONSTRAINTS
 # One mode at one corner, as sign-off times them. The constraints are read after the extracted
@@ -23,7 +23,7 @@ report_worst_slack -max
 report_worst_slack -min
 
 # A fault that the detailed route left calls for the ECO too, which routes its nets again.
-set route_report $::env(REPORTS_DIR)/5_route_drc.rpt
+set route_report $eco_faults
 if {![file exists $route_report]} {
   utl::error FLW 962 "eco_check: no detailed route report at $route_report"
 }

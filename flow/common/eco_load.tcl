@@ -38,7 +38,23 @@ foreach mode $::env(KABRU_MODES) {
   }
 }
 
-read_db {*}[hier_options] $::env(RESULTS_DIR)/5_3_fillcell.odb
+# ROUNDS
+# The first round works on the detailed route's database, its extracted wires and the faults that
+# the route left. A further round works on the database that the round before it wrote, the wires
+# that it extracted after its route and the faults that its route left (the ECO steps of the
+# Makefile). Names count from the results and reports folders, and each round has its own log.
+proc eco_input {name default} {
+  if {[env_var_exists_and_non_empty $name]} {
+    return $::env($name)
+  }
+  return $default
+}
+set eco_db [eco_input KABRU_ECO_DB 5_3_fillcell.odb]
+set eco_spef $::env(RESULTS_DIR)/[eco_input KABRU_ECO_SPEF 5_4_eco_check.spef]
+set eco_faults $::env(REPORTS_DIR)/[eco_input KABRU_ECO_FAULTS 5_route_drc.rpt]
+set eco_log $::env(LOG_DIR)/[eco_input KABRU_ECO_LOG 5_4_eco.log]
+
+read_db {*}[hier_options] $::env(RESULTS_DIR)/$eco_db
 
 if {[env_var_exists_and_non_empty LAYER_PARASITICS_FILE]} {
   source $::env(LAYER_PARASITICS_FILE)

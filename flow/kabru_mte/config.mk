@@ -65,6 +65,10 @@ export KABRU_BUMPS        = $(KABRU_FLOW)/bumps.csv
 # Global routing's reserve on each layer, read by the placer too.
 export FASTROUTE_TCL = $(KABRU_FLOW)/fastroute.tcl
 
+# Every stage's wire estimate takes the layer capacitances measured on the routed top (see
+# wire_rc.tcl), and the ECO gives its new nets the same.
+export LAYER_PARASITICS_FILE = $(KABRU_FLOW)/wire_rc.tcl
+
 # Rows stop 2 um short of every macro, which keeps cells off their pin edges.
 export MACRO_ROWS_HALO_X = 2
 export MACRO_ROWS_HALO_Y = 2

@@ -28,7 +28,7 @@ $(TOP_STAMPS)/synth.hash: FORCE
 # The partition's views count by content, so they are made before the floorplan's stamp.
 $(TOP_STAMPS)/floorplan.hash: FORCE $(TOP_VIEWS_DONE)
 	$(call update_stamp,$@,cat flow/kabru_mte/floorplan.tcl flow/kabru_mte/pdn.tcl flow/kabru_mte/post_pdn.tcl \
-		flow/kabru_mte/bumps.csv flow/kabru_mte/fastroute.tcl flow/common/scan_swap.tcl $(KABRU_MAC_VIEWS)/kabru_mac.lef \
+		flow/kabru_mte/bumps.csv flow/kabru_mte/fastroute.tcl flow/kabru_mte/wire_rc.tcl flow/common/scan_swap.tcl $(KABRU_MAC_VIEWS)/kabru_mac.lef \
 		$(KABRU_MAC_VIEWS)/kabru_mac_slow.lib $(KABRU_MAC_VIEWS)/kabru_mac_fast.lib; \
 		$(call config_section,$(TOP_CONFIG),FLOORPLAN))
 
@@ -45,7 +45,7 @@ $(TOP_STAMPS)/route.hash: FORCE
 
 $(TOP_STAMPS)/eco.hash: FORCE
 	$(call update_stamp,$@,cat $(ECO_SCRIPTS) $(foreach mode,$(TOP_MODES),constraints/kabru_mte_$(mode).sdc); \
-		$(call config_section,$(TOP_CONFIG),ECO); echo '$(TOP_MODES) $(ECO_CORNERS)')
+		$(call config_section,$(TOP_CONFIG),ECO); echo '$(TOP_MODES) $(ECO_CORNERS) $(ECO_ROUNDS)')
 
 $(TOP_STAMPS)/final.hash: FORCE $(MAC_STAMPS)/final.done
 	$(call update_stamp,$@,cat flow/kabru_mte/layer_rc.tcl $(MAC_RESULTS)/6_final.gds; \
@@ -262,3 +262,13 @@ ci-bench-top:
 
 ci-bench-mac:
 	$(SIGNOFF) run signoff/kabru_mac.toml --only lock,design,bench,mutants,coverage -j 4 --out $(call rel,$(BUILD_DIR)/signoff/ci/kabru_mac.bench)
+
+# WIRE CAPACITANCE FIT
+# Fits each layer's wire capacitance per micron to the top's routed wires and their extraction
+# ahead of the ECO, the figures that wire_rc.tcl gives every stage's estimate.
+.PHONY: wire-rc-fit-top
+wire-rc-fit-top: $(TOP_STAMPS)/eco.done
+	KABRU_FIT_DB=$(TOP_RESULTS)/5_3_fillcell.odb KABRU_FIT_WIRES=$(TOP_WORK)/wire_rc_fit.txt \
+		openroad -no_init -threads $(NUM_CORES) -exit flow/common/wire_rc_fit.tcl > $(TOP_WORK)/wire_rc_fit.log 2>&1
+	python3 flow/common/wire_rc_fit.py $(TOP_WORK)/wire_rc_fit.txt $(TOP_RESULTS)/5_4_eco_check.spef \
+		| tee $(TOP_WORK)/wire_rc_fit.rpt
