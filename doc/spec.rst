@@ -814,6 +814,21 @@ Clock tree
   the register nearest to the pin, so it is clocked with the logic around it and loads no leaf net of the
   registers.
 
+Wire estimates and the ECO
+--------------------------
+
+- Every stage of the top before the detailed route repairs on an estimate of the wires. The kit's per-layer
+  capacitances come from other designs and lie below this design's extracted wires on every signal layer, most
+  on M6 and M7, where resistance-aware global route puts the long nets (0.219 and 0.202 fF/um extracted, coupling
+  included, against 0.176 and 0.147). The top's estimates take the values fitted to the routed top of run
+  top-route-10 (run wire-rc-1, ``make wire-rc-fit-top``); the resistances stay the kit's. With the kit's values,
+  global route's estimate of that database read -0.5 ps setup at SS where its extracted wires read -136.5 ps;
+  with the fitted values it reads -70.6 ps, and -7,328 ps of the extracted -10,398 ps TNS. The rest lies in
+  the routes' detours to far loads.
+- The ECO checks the extracted wires of every mode at every corner, each in a session of its own, and repairs
+  them where a limit is broken: slew and capacitance, setup, hold and the faults that the detailed route left.
+  It then routes the changed nets, extracts its result and checks that again, up to two rounds.
+
 Timing budgets
 --------------
 
