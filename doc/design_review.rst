@@ -80,8 +80,8 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - high
      - a color update writes its row at the end of its last lookup cycle. A later lookup of the same row takes
        it from a bypass register, and one of another row of that macro waits one cycle. A MAC commit re-reads its
-       row when its lane result returns and goes through the same row stage, bypass and wait. Acceptance does not
-       pause
+       row when its lane result returns and goes through the same row stage, bypass and wait. Acceptance closes
+       for one cycle behind each color update (see C1, C2)
      - bench run tag: back-to-back tag writes, writes with tag and MAC writes to lines sharing a metadata row.
        Murphi pipeline model
    * - R8
@@ -279,8 +279,8 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
        were 8 um apart, at the way 1 channel and under the line buffer
      - high
      - an 8 um channel between the rows, and global routing keeps 15% of M4 to M7 in reserve instead of the
-       platform's 25%, which still holds a quarter of M2 and M3 for the cells' pins
-     - runs top-route-1 to top-route-3
+       platform's 25% (10% since top-route-6), which still holds a quarter of M2 and M3 for the cells' pins
+     - runs top-route-1 to top-route-3 and top-route-6
    * - P9
      - the constraints drive every input through a BUFx2, ``clk`` included, and the port's net ran 125 um to the
        tree's root buffers in the middle of the die. That cost 140 ps of insertion, and the registers' mean came
@@ -304,7 +304,7 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
        A slot that misses for the first time goes to a retry queue, so the two requests that can be accepted
        before ready falls take their lookups, and a reorder stage puts verdicts back in request order
      - ``make check-verdict-bound``: a checker bound into the RTL times every verdict on a hit in all 12 bench
-       runs (4067 verdicts, worst 6 edges), and run verdict adds bursts with both enables, hits behind misses and
+       runs (4158 verdicts, worst 6 edges, run rtl-timing-1), and run verdict adds bursts with both enables, hits behind misses and
        fills, and hits behind row-write waits. ``make check-verdict-bound-selftest`` fails on acceptance without
        the new conditions
    * - F2
@@ -324,7 +324,8 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
        register (run signoff-clean-3)
      - high
      - the row select is a register with one bit for each data macro, and the rows are merged by macro pair first
-     - global route of the top, the bench, mutants and the equivalence check
+     - global route of the top, the bench and mutants. The equivalence check waits for the first finished top of
+       this RTL
    * - F4
      - the power section counts 3 mW per SRAM at one access a cycle, but the sign-off power configuration set no
        macro power, so the static drop rested on whatever the fakeram views carry

@@ -8,7 +8,11 @@ clock, constrain, connect and test the block. What is seen at the ports and regi
 kabru-mte interface, and the reasons behind the figures are in the kabru-mte specification. Each figure names the
 run that measured it.
 
-``kabru_mac`` is signed off. The top is not yet signed off, and `Known limitations`_ lists what is open.
+The layout figures below come from run signoff-clean-3, built on the top's RTL before the closure changes F1 to
+F3 and the timing revision T1 of the design review; the chains, clock arrivals and drops of a layout of the
+current RTL will differ. ``kabru_mac`` was signed off in that run. Its RTL is unchanged since, but its ECO now
+runs up to two rounds, so a partition rebuilt now is not the signed-off one until it is signed off again. The
+top is not signed off, and `Known limitations`_ lists what is open.
 
 Supplies and bumps
 ------------------
@@ -427,9 +431,12 @@ MAC request holds the later ones, and the throughput figures hold on metadata hi
 
 The implementation is open in these points (``signoff/pending``, signoff-clean-3 start 12).
 
-- The top misses setup by 60.9 ps at SS on 613 endpoints, mostly the metadata cache's row select and merge, and
-  hold by 5.2 ps at FF in scan_shift on 8 endpoints (``cfg_awvalid`` to ``cfg_awready``).
-- 5 pins exceed the 320 ps slew limit at SS.
+- The top misses setup by 60.9 ps at SS on 613 endpoints in func and 600 in func_macoff, mostly the metadata
+  cache's row select and merge, and hold by 5.2 ps at FF in scan_shift on 8 endpoints (``cfg_awvalid`` to
+  ``cfg_awready``); flat timing over both levels finds the same setup misses and -4.4 ps of hold at FF in
+  scan_shift on 6 endpoints. The RTL changes since address the setup paths; the revised top is not yet signed
+  off (top-route-10: -136.5 ps on 424 endpoints on the extracted wires ahead of its ECO).
+- 5 pins exceed the 320 ps slew limit at SS, 20 at TT and 30 at FF.
 - The top's VSS drop is 1.613% against its 1.6% share. The sum over both levels meets the limit.
 - 3 clock pins reach 61.7 ps of slew at TT against 60 ps.
 - The abstract of signoff-clean-3 has no VSS pin under the three VSS bumps over the partition (BF3, BG2, BG4),

@@ -563,8 +563,8 @@ before request B. *Same line* means the same 64-byte data line.
    * - key
      - a KEY register is written while MAC requests are open
      - a MAC request accepted after the B transfer of a KEY write uses the new key, and one accepted before it can
-       use either. Acceptance stops from the write until no MAC request accepted before it is still waiting for
-       its lane pass
+       use either. Acceptance stops from the write until every MAC request accepted before it has left the
+       request queue, the lookup and its line-buffer entry, and the lanes' key copy has taken the new key
    * - syndrome
      - a fault is reported in the cycle in which software clears the syndrome
      - the fault becomes the new first fault

@@ -101,7 +101,7 @@ request enters the lookup from the pin register in cycle 0 when nothing is ahead
 second beat is in the pin register, and a request that finds the lookup busy waits in a request queue of four
 behind the pins, which then feeds the lookup. A lookup can start in any cycle. We count a macro access in the
 cycle in which its read data is valid, so a read in cycle 2 means that the macro was clocked at the edge that
-starts cycle 2.
+starts cycle 2. The stage comments of the RTL count from 1, so cycle n here is the RTL's cycle n + 1.
 
 .. list-table::
    :header-rows: 1
@@ -156,7 +156,7 @@ Acceptance and the verdict bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A request is taken only when the lookup can start it in its cycle 0, so every verdict on a metadata hit is
-registered by the sixth edge after acceptance. ``sc_req_ready`` is a register, so the condition is formed in
+registered by the sixth edge after the acceptance of its last beat. ``sc_req_ready`` is a register, so the condition is formed in
 the cycle before, and ready is low after a cycle in which
 
 - a request waits in the request queue,
@@ -531,8 +531,9 @@ whose outputs pass clamps.
   chains half the time and toggle the PMIC at the shift rate.
 
 Synthesis gives 5,388 flops in ``kabru_mac``, close to the 5,400 that we estimated for six lanes, and about 8,700
-at the top, where we had estimated 4,500. The four chains per domain are then about 1,350 and 2,130 flops long,
-or 21 us per load at 100 MHz.
+at the top, where we had estimated 4,500. In the final netlists of run signoff-clean-3 the chains hold 5,580 flops
+in the partition and 8,681 at the top, so the four chains per domain are 1,395 and 2,168 to 2,171 flops long, or
+22 us per load at 100 MHz.
 
 Area and floorplan
 ------------------
@@ -550,7 +551,7 @@ Area and floorplan
    * - fakeram7_64x28, 14.63 x 6.0 um from its LEF
      - 4
      - 4 x 87.8 = 351
-   * - standard cells at the top, scan flops included, at the floorplan
+   * - standard cells at the top, scan flops included, at the floorplan of RTL freeze
      - about 64,000
      - 8,501
    * - standard cells in ``kabru_mac``, scan flops included, at the floorplan
@@ -701,7 +702,8 @@ Pins
    * - south
      - 130
      - M5, M7
-     - resets, power handshake and scan at the west end, AXI4-Lite, ``cfg_irq`` and ``cfg_phase`` beside them
+     - ``rst_cfg_n``, power handshake and scan at the west end, AXI4-Lite, ``cfg_irq`` and ``cfg_phase`` east of
+       them, then ``rst_n`` near the middle of the edge
    * - ``kabru_mac`` south
      - 337
      - M5
@@ -857,12 +859,12 @@ port registers, so the insertion delay is not taken from the budget. The setup u
      - 1189 ps
    * - other ports of the top
      - 1111 ps
-     - 40%, 444 ps
-     - 634 ps
+     - 40%, 445 ps
+     - 633 ps
    * - ``kabru_mac`` ports
      - 1111 ps
-     - 40%, 444 ps
-     - 60%, 634 ps
+     - 40%, 445 ps
+     - 60%, 633 ps
 
 The partition split gives 40% to the top, where the path is a short hop between the line-buffer logic and the
 partition pins plus a clamp, and 60% inside, where the input bus fans out to six lanes along 115 um. ``cfg_phase``
