@@ -8,7 +8,7 @@ MAC regions it checks or updates a 64-bit keyed SHA-256 MAC of the line. Colors 
 metadata tables and are cached in a 16 KB metadata cache inside the block.
 
 We build it in ASAP7 for 900 MHz (1111 ps) at the SS corner, 0.63 V and 100 C. It has 14 SRAM macros and about
-100,000 standard cells, twice the planned 50,000 (see `Area and floorplan`_), and its MAC lanes sit on their own
+110,000 standard cells (110,567 in the final netlists of run signoff-clean-3), twice the planned 50,000 (see `Area and floorplan`_), and its MAC lanes sit on their own
 switched supply, VDD_MAC. Everything seen at the ports and registers, the request outcomes and the ordering rules
 are in the kabru-mte interface note. This note gives the architecture as built, its sizes and budgets, and the
 reasons behind them.

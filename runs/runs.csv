@@ -92,3 +92,4 @@ top-route-10,kabru_mte,5_4_eco,11.15,,10.03,,,,,18ffcb2,ECO session on the extra
 ci-21,kabru_mte,3_3_place_gp,,,,,,,,835e67c,.ci/run from a fresh clone with an empty HOME in 18.6 min beside the top's ECO route: every step passed with the capped ECO route and the release steps
 ci-22,kabru_mte,3_3_place_gp,,,,,,,,6b4b07d,.ci/run from a fresh clone with an empty HOME in 19.0 min beside release-1's partition build: every step passed
 wire-rc-1,kabru_mte,5_1_grt,-70.59,-7328.40,,,,,,626564b,probe: global route's estimate of top-route-10's database with the layer capacitances fitted to its extracted wires (kit's values -0.52/-0.64; extracted -136.53/-10398.26)
+ci-23,kabru_mte,3_3_place_gp,,,,,,,,fa1c811,.ci/run from a fresh clone with an empty HOME in 19.8 min beside release-1's partition ECO: every step passed with the fitted wire capacitances and the ECO rounds
