@@ -595,6 +595,52 @@ def run_tag():
     return s
 
 
+def run_updates():
+    s = Script("updates", "color-update line rate on metadata hits", 20)
+    tag_writes = pool(0, 160)
+    write_tags = pool(3, 160, start=0x40000)
+    s.settings(sc=(0, 100), mc=(100, 100, 12, 12), axi=0)
+    s.fill(tag_writes + write_tags, colors=lambda a, g: 9)
+    begin(s, powered=False)
+    warm(s, tag_writes + write_tags)
+    s.probe(tag_writes)
+    s.drain()
+    t0 = s.seq
+    for a in tag_writes:
+        s.q(TAG_WRITE, a, 0, bytes([s.rng.getrandbits(8), s.rng.getrandbits(8)]) + bytes(62), 0xF)
+    s.drain()
+    w0 = s.seq
+    for a in write_tags:
+        s.q(WRITE_TAG, a, s.rng.randrange(16), s.random_line(), FULL)
+    s.drain()
+    s.emit("fig", "tag_write_line_cycles", t0 + 32, w0 - 1)
+    s.emit("fig", "write_tag_line_cycles", w0 + 32, s.seq - 1)
+    s.probe(tag_writes)
+    s.memcheck()
+
+    # One line in each of 64 color lines. The flush before empties the cache and a fill takes the lowest invalid
+    # way, so consecutive updates write different rows of one data macro (design review C2).
+    s.label("color updates to consecutive metadata sets")
+    spread = pool(0, 64, stride=0x800, start=0x80000)
+    s.fill(spread, colors=lambda a, g: 9)
+    warm(s, spread)
+    t0 = s.seq
+    for _ in range(2):
+        for a in spread:
+            s.q(TAG_WRITE, a, 0, bytes([s.rng.getrandbits(8), s.rng.getrandbits(8)]) + bytes(62), 0xF)
+    s.drain()
+    w0 = s.seq
+    for _ in range(2):
+        for a in spread:
+            s.q(WRITE_TAG, a, s.rng.randrange(16), s.random_line(), FULL)
+    s.drain()
+    s.emit("fig", "spread_tag_write_line_cycles", t0 + 32, w0 - 1)
+    s.emit("fig", "spread_write_tag_line_cycles", w0 + 32, s.seq - 1)
+    s.label("")
+    s.memcheck()
+    return s
+
+
 def run_mac():
     s = Script("mac", "MAC-protected line rate", 13)
     reads = pool(1, 96)
@@ -2165,7 +2211,7 @@ def run_murphi():
 
 
 RUNS = [run_workload, run_tag, run_mac, run_resets, run_power, run_faults, run_hazards, run_random, run_modes,
-        run_murphi, run_verdict]
+        run_murphi, run_verdict, run_updates]
 
 
 def main():

@@ -53,3 +53,26 @@ ci-check-bench:
 	$(MAKE) --no-print-directory check-axi-launch-selftest
 	$(MAKE) --no-print-directory check-verdict-abort-selftest
 	$(MAKE) --no-print-directory check-verdict-abort-count-selftest
+
+# ==============================================================================
+# COLOR-UPDATE LINE RATE
+# ==============================================================================
+# Run updates times streams of TAG_WRITE and WRITE_TAG on metadata hits. It is not one of the sign-off runs,
+# since no target holds its figures, so the bench is built for it here, with the verdict-bound checker.
+UPDATES_DIR    := $(BUILD_DIR)/checks/updates
+BENCH_FILES    := $(shell python3 -c 'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["bench"]["files"]))' design.json)
+BENCH_PERIOD   := $(shell python3 -c 'import json,sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' design.json)
+
+.PHONY: bench-updates
+bench-updates:
+	rm -rf $(UPDATES_DIR)
+	mkdir -p $(UPDATES_DIR)
+	verilator --binary --timing --assert --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
+		-Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -j $(NUM_CORES) \
+		--top-module kabru_mte_tb -o bench --Mdir $(UPDATES_DIR)/obj -Irtl -Itb \
+		$(wildcard tb/cells/*.sv) $(wildcard tb/fakeram/*.sv) $(TOP_RTL) $(BENCH_FILES) tb/bound/kabru_tb_verdict.sv \
+		> $(UPDATES_DIR)/build.log 2>&1 || { grep -m 5 "%Error" $(UPDATES_DIR)/build.log; exit 1; }
+	$(UPDATES_DIR)/obj/bench +verilator+seed+1 +verilator+error+limit+20 +test=updates +period_ns=$(BENCH_PERIOD) \
+		> $(UPDATES_DIR)/run.log 2>&1 || { tail -20 $(UPDATES_DIR)/run.log; exit 1; }
+	grep -E "^(line rate|FIGURE|VERDICT|MISMATCH|BENCH)" $(UPDATES_DIR)/run.log
+	grep -qx "BENCH PASS" $(UPDATES_DIR)/run.log
