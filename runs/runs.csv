@@ -93,3 +93,5 @@ ci-21,kabru_mte,3_3_place_gp,,,,,,,,835e67c,.ci/run from a fresh clone with an e
 ci-22,kabru_mte,3_3_place_gp,,,,,,,,6b4b07d,.ci/run from a fresh clone with an empty HOME in 19.0 min beside release-1's partition build: every step passed
 wire-rc-1,kabru_mte,5_1_grt,-70.59,-7328.40,,,,,,626564b,probe: global route's estimate of top-route-10's database with the layer capacitances fitted to its extracted wires (kit's values -0.52/-0.64; extracted -136.53/-10398.26)
 ci-23,kabru_mte,3_3_place_gp,,,,,,,,fa1c811,.ci/run from a fresh clone with an empty HOME in 19.8 min beside release-1's partition ECO: every step passed with the fitted wire capacitances and the ECO rounds
+bench-rates-1,kabru_mte,bench,,,,,,,,67a885d,run updates (make bench-updates) added with this record on the RTL and bench of 67a885d: TAG_WRITE 2.00 and WRITE_TAG 2.50 cycles a line over 128 intervals of 160-line streams on hits; 2.00 and 3.00 on rows of one data macro over 95 intervals
+sram-rates-2,kabru_mte,bench,,,,,,,,67a885d,scripts/sram_access.py on the workload run: window 2742 cycles (2748 in the specification; 2742 also at 5b44135); line buffer 0.4391/0.4380; tags 0.1751; metadata data way 0 0.1014/0.0956; macro_mw 1.317 and 0.525
