@@ -331,7 +331,7 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
        macro power, so the static drop rested on whatever the fakeram views carry
      - medium
      - ``power.macro_mw`` for each SRAM master, 3 mW times the highest access rate of its instances in the
-       workload run (1.314 mW and 0.524 mW). The kit's Liberty also charges 2.42 mW of clock power to every SRAM,
+       workload run (1.317 mW and 0.525 mW, run sram-rates-2). The kit's Liberty also charges 2.42 mW of clock power to every SRAM,
        so SRAM power is counted twice, which errs high
      - the sign-off IR analysis of both rails, and ``scripts/sram_access.py``, which measures the rates
    * - C1
@@ -350,9 +350,10 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - a WRITE_TAG stream on rows of one data macro waits once per request, and with ready closing behind each
        wait it runs at 2.33 cycles a line, where the queue used to absorb the wait
      - medium
-     - accepted: color updates run at about 2.5 cycles a line, which the interface now states. READ and WRITE,
-       which update no row, keep 2 cycles a line
-     - run tag, ``bench_tag_line_cycles`` = 2
+     - accepted: WRITE_TAG streams run at 2.5 cycles a line on consecutive lines and 3.0 on the rows of one data
+       macro, TAG_WRITE streams at 2.0, which the interface now states. READ and WRITE, which update no row, keep
+       2 cycles a line
+     - run tag, ``bench_tag_line_cycles`` = 2; run updates (``make bench-updates``, run bench-rates-1)
    * - C3
      - the specification let a lookup take its row from the bypass register by what the register held in cycle
        1, so a color update in cycle 2 to another row of the macro would hand it the wrong row

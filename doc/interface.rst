@@ -594,8 +594,9 @@ Latency and rates
   with no older response pending.
 - With metadata hits and a memory controller that answers at full rate, the block sustains one tag-checked
   line every 2 cycles (READ or WRITE in a region with TAG_EN alone), for a memory read latency up to about 32
-  cycles. A request that updates colors (TAG_WRITE, WRITE_TAG) closes acceptance for a cycle behind it, so a
-  stream of them runs at about one line every 2.5 cycles.
+  cycles. A request that updates colors (TAG_WRITE, WRITE_TAG) closes acceptance for a cycle behind it. A
+  TAG_WRITE stream keeps one line every 2 cycles; a WRITE_TAG stream runs at one line every 2.5 cycles on
+  consecutive lines and every 3 cycles on lines whose colors share one data macro.
 - With 6 lanes it sustains one MAC-protected line every 11 cycles for MAC reads, full-line MAC writes and
   partial MAC writes alike. Lane passes start on average once per 11 cycles, and two starts can come as close
   as 3 cycles apart.

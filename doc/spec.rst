@@ -178,7 +178,9 @@ times every verdict on a hit in every bench run; it is not proven formally.
 READ and WRITE streams in a region with TAG_EN keep one line every 2 cycles, since they write no rows and a
 line takes two cycles of the links anyway. A request with both enables closes acceptance for two cycles, well
 inside its 11-cycle line rate. Color updates (TAG_WRITE and WRITE_TAG) close acceptance for a cycle behind
-each one, so a stream of them runs at about one line every 2.5 cycles.
+each one. A TAG_WRITE stream still keeps one line every 2 cycles; a WRITE_TAG stream runs at one line every 2.5
+cycles on consecutive lines and every 3 cycles on the rows of one data macro (run bench-rates-1,
+``make bench-updates``).
 
 A miss is seen in cycle 1, after ready for the next two edges has been decided, so up to two requests can be
 accepted behind a slot that misses. A slot that misses for the first time therefore goes to a retry queue of
@@ -758,7 +760,8 @@ per cycle, scaled by its access rate. Per line, every 11 cycles, we count:
      - 0.5 mW
 
 That is about 4.4 mW of SRAM power before the 1.25 factor. The workload run measures the rates, as cycles with
-the chip enable high over the 2,748 cycles of its window:
+the chip enable high over the 2,742 cycles of its window (run sram-rates-2, ``scripts/sram_access.py``; the
+2,748 cycles of an earlier count were not reproduced at its own commit):
 
 .. list-table::
    :header-rows: 1
@@ -768,20 +771,20 @@ the chip enable high over the 2,748 cycles of its window:
      - access rate
      - power at 3 mW
    * - line buffer, 2 macros
-     - 0.438 and 0.437
-     - 1.31 mW each
+     - 0.439 and 0.438
+     - 1.32 mW and 1.31 mW
    * - metadata tags, 4 macros
      - 0.175 each
      - 0.52 mW each
    * - metadata data of way 0, 2 macros
-     - 0.101 and 0.095
+     - 0.101 and 0.096
      - 0.30 mW and 0.29 mW
    * - metadata data of ways 1 to 3, 6 macros
      - 0
      - 0
 
-Sign-off adds 3 mW times the highest rate of each master to every instance of it, 1.314 mW to each 64x256 macro
-and 0.524 mW to each 64x28, 15.2 mW in all. That comes on top of the kit's Liberty, which charges every macro
+Sign-off adds 3 mW times the highest rate of each master to every instance of it, 1.317 mW to each 64x256 macro
+and 0.525 mW to each 64x28, 15.3 mW in all. That comes on top of the kit's Liberty, which charges every macro
 2.42 mW on its clock pin at 900 MHz whether it is accessed or not, and 0.13 mW of leakage. SRAM power is so
 counted twice, 51.2 mW in all, which errs on the safe side for IR drop.
 

@@ -141,9 +141,9 @@ sources.VSS = [
 ]
 
 # SRAM access power, 3 mW at one access per cycle (the specification, Power grid and IR drop), at
-# the highest access rate among each master's instances in the workload run: 0.438 for the line
+# the highest access rate among each master's instances in the workload run: 0.439 for the line
 # buffer and 0.175 for the tags. scripts/sram_access.py measures the rates and prints these values.
 # They add to the power of the kit's Liberty, which charges every macro 2.42 mW on its clock pin
 # at 900 MHz, accessed or not, and 0.13 mW of leakage.
-macro_mw.fakeram7_64x256 = 1.314
-macro_mw.fakeram7_64x28 = 0.524
+macro_mw.fakeram7_64x256 = 1.317
+macro_mw.fakeram7_64x28 = 0.525

@@ -61,7 +61,7 @@ below that rests on signoff-clean-3 belongs to the RTL before both changes. The 
 | target | required | measured | run, commit |
 |---|---|---|---|
 | clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO. The timing revision at global route +0.85 ps setup and +10.0 ps hold on the route's estimate, from -15.0 ps on 54 endpoints; routed in detail -136.5 ps setup on 424 endpoints and +3.3 ps hold on the extracted wires before the ECO, +11.2 ps and +10.0 ps in the ECO's session after its repairs, not yet routed and extracted (open) | signoff-clean-3 start 12, 12b85a3; top-route-7, 4d8df34; top-route-9, 6d67e0a; top-route-10, 18ffcb2 |
-| tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates (TAG_WRITE, WRITE_TAG) about 2.5, since each closes acceptance for a cycle | rtl-timing-1 bench, 5ab31e9 |
+| tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates: TAG_WRITE 2.00, WRITE_TAG 2.50 on consecutive lines and 3.00 on the rows of one data macro, since each closes acceptance for a cycle | rtl-timing-1 bench, 5ab31e9; bench-rates-1, 67a885d |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-timing-1 bench, 5ab31e9 |
 | tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4158 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions. Responses leave one cycle after the verdict stage, 7 edges after acceptance with nothing older | rtl-timing-1, `make check-verdict-bound`, 466c959 |
 | lanes | 4 to 8, planned 6 | 6 | |
