@@ -114,6 +114,12 @@ export PRE_GLOBAL_ROUTE_TCL = $(KABRU_FLOW)/pre_grt.tcl
 # it the repair started from -39.2 ps on 446 and the stage ended at +0.01 ps (top-route-5).
 export ENABLE_RESISTANCE_AWARE = 1
 
+# With the fitted wire capacitances the placement holds more buffers, and the global route of release-1 ended
+# its 30 congestion iterations with 4 overflows in two gcells at the east pin edges of u_meta_data_1_0 and
+# u_meta_data_3_0 (x 140 um), where the reports counted 520, 191, 47, 22, 13 and 8 overflowing gcells every five
+# iterations. It gets twice as many iterations, and the ECO's global route the same.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 60 -congestion_report_iter_step 5 -verbose
+
 # The ECO unroutes every kept wire that ends on a gcell edge inside a pin ahead of its routes,
 # since its first route on the top's wires stopped with DRT-1231 there (top-eco-1).
 export KABRU_ECO_EDGE_PINS = 1
