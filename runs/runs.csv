@@ -95,3 +95,5 @@ wire-rc-1,kabru_mte,5_1_grt,-70.59,-7328.40,,,,,,626564b,probe: global route's e
 ci-23,kabru_mte,3_3_place_gp,,,,,,,,fa1c811,.ci/run from a fresh clone with an empty HOME in 19.8 min beside release-1's partition ECO: every step passed with the fitted wire capacitances and the ECO rounds
 bench-rates-1,kabru_mte,bench,,,,,,,,67a885d,run updates (make bench-updates) added with this record on the RTL and bench of 67a885d: TAG_WRITE 2.00 and WRITE_TAG 2.50 cycles a line over 128 intervals of 160-line streams on hits; 2.00 and 3.00 on rows of one data macro over 95 intervals
 sram-rates-2,kabru_mte,bench,,,,,,,,67a885d,scripts/sram_access.py on the workload run: window 2742 cycles (2748 in the specification; 2742 also at 5b44135); line buffer 0.4391/0.4380; tags 0.1751; metadata data way 0 0.1014/0.0956; macro_mw 1.317 and 0.525
+release-1,kabru_mac,signoff,119.02,,9.94,,0,,37213,fa1c811,make signoff from a clean checkout: ECO round 1 repaired 101/60/89 slew faults at SS/TT/FF and hold at FF (+6.68 to +9.94); round 2 checks clean; SIGNOFF PASS 26 passed and release PASS 27 passed
+release-1,kabru_mte,5_1_grt,,,,4,,,80255,fa1c811,top on the fitted wire capacitances: clock tree +0.03 setup and +9.16 hold on the estimate with 3067 hold buffers; global route stopped after 30 congestion iterations with 4 overflows at the east pin edges of u_meta_data_1_0 and u_meta_data_3_0 (54 min)

@@ -1,0 +1,54 @@
+release-1: make signoff from a clean checkout (in progress)
+============================================================
+
+The release run: ``make signoff NUM_CORES=12`` in a fresh clone with an empty build folder. It is longer than a
+working session, so it goes on from its content stamps in the same folder; each start names its commit below.
+A stage whose inputs are unchanged between two starts is not made again.
+
+Starts
+------
+
+- 843b9e7, Dec 28 04:56: the partition through its first detailed route; stopped with the session.
+- b5f2408, 05:35 (records only since 843b9e7): the partition's global and detailed route again, since its route
+  stamp had not been written.
+- fa1c811, 06:07, with the fitted wire capacitances of the top (run wire-rc-1) and the ECO's second round. The
+  partition's route stamp held; its ECO, finish and sign-off ran, then the top through global route.
+- 4d7f93c, 08:08, with 60 congestion iterations at the top's global route (below). The top goes on from its
+  clock-tree stamp.
+
+kabru_mac
+---------
+
+The partition's ECO found slew faults on its extracted wires at every corner and repaired them in its first
+round; the second round's checks found nothing to repair::
+
+    ECO before repair func_slow: setup 118.64 ps, hold 30.71 ps, 101 slew and 0 capacitance violations
+    ECO before repair func_fast: setup 443.08 ps, hold 6.68 ps, 89 slew and 0 capacitance violations
+    ECO after route func_slow: setup 119.02 ps, hold 31.68 ps, 0 slew and 0 capacitance violations
+    ECO after route func_fast: setup 442.92 ps, hold 9.94 ps, 0 slew and 0 capacitance violations
+    ECO round 2: every mode meets its limits at every corner
+
+Sign-off, and its release bars::
+
+    SIGNOFF PASS kabru_mac: 26 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS kabru_mac: 27 passed; not applicable: lock, frozen, macros, antenna, rebuilt, levels, faults
+
+with setup +119.0 ps and hold +9.94 ps, 24.9 mW, 37,213 cells after synthesis, line and branch coverage 100%,
+mutants 100% (control mutants 85%). The lock check is not applicable in the clone, which has no lock beside it.
+
+kabru_mte, first global route
+-----------------------------
+
+On the fitted wire capacitances the top's placement inserted 8,445 buffers in its first repair (7,716 in
+top-route-9) and the clock-tree stage ended at +0.03 ps setup and +9.16 ps hold on its estimate, with 3,067 hold
+buffers and 80,255 cells. Global route then ended its 30 congestion iterations with 4 overflows and stopped the
+stage (GRT-0116) after 54 minutes::
+
+    M4              899691        290425           32.28%             1 /  0 /  1
+    M6              941790        319831           33.96%             1 /  0 /  3
+    Total          5639046       1947078           34.53%             2 /  0 /  4
+
+The overflowing gcells sit at (141.4, 78.1) and (140.2, 46.7), on the east pin edges of ``u_meta_data_3_0`` and
+``u_meta_data_1_0``, both mirrored so that their pins face the pair channel, where top-route-9's detailed route
+also left its last faults. The congestion reports counted 520, 191, 47, 22, 13 and 8 overflowing gcells after
+iterations 5 to 30. Commit 4d7f93c gives the route 60 iterations.
