@@ -97,3 +97,5 @@ bench-rates-1,kabru_mte,bench,,,,,,,,67a885d,run updates (make bench-updates) ad
 sram-rates-2,kabru_mte,bench,,,,,,,,67a885d,scripts/sram_access.py on the workload run: window 2742 cycles (2748 in the specification; 2742 also at 5b44135); line buffer 0.4391/0.4380; tags 0.1751; metadata data way 0 0.1014/0.0956; macro_mw 1.317 and 0.525
 release-1,kabru_mac,signoff,119.02,,9.94,,0,,37213,fa1c811,make signoff from a clean checkout: ECO round 1 repaired 101/60/89 slew faults at SS/TT/FF and hold at FF (+6.68 to +9.94); round 2 checks clean; SIGNOFF PASS 26 passed and release PASS 27 passed
 release-1,kabru_mte,5_1_grt,,,,4,,,80255,fa1c811,top on the fitted wire capacitances: clock tree +0.03 setup and +9.16 hold on the estimate with 3067 hold buffers; global route stopped after 30 congestion iterations with 4 overflows at the east pin edges of u_meta_data_1_0 and u_meta_data_3_0 (54 min)
+release-1,kabru_mte,5_1_grt,1.10,0,10.00,0,,,87978,4d7f93c,global route again with 60 congestion iterations: no overflow after iteration 31 (56 min); repair from 64 setup and 115 hold endpoints to +1.10 setup and +10.00 hold on the fitted estimate
+top-eco-3,kabru_mte,5_4_eco,10.13,,10.03,,105,,,4d7f93c,ECO round 1 again on top-route-10's extracted wires with the fitted estimate for new nets: session -136.53 to +10.13 setup and +10.03 hold with 10/6/5 slew faults left; its route at 105 faults after iteration 3 was killed by the out-of-memory killer when release-1's detailed route started

@@ -18,6 +18,14 @@ flat, so a cell without a register's or macro's name takes the unit of the neare
 
 ## Status
 
+Release 1.0 is being built by run release-1, a `make signoff` from a clean checkout that outlasts one working
+session and goes on from its content stamps (last started at commit 4d7f93c). In it `kabru_mac` is **signed off**
+on the current RTL and flow: SIGNOFF PASS with 26 checks passed, and its release bars (`--release`) pass with 27,
+at +119.0 ps setup and +9.9 ps hold. The top `kabru_mte` has reached its detailed route: global route ends with
+no overflow at +1.1 ps setup and +10.0 ps hold on an estimate whose layer capacitances are now fitted to the
+extracted wires of the earlier routed top (run wire-rc-1). The top is **not yet signed off**; its ECO, which now
+checks its own routed result and repairs again in a second round, and its sign-off follow in the same run.
+
 `make signoff` last ran from a clean checkout through both levels in run signoff-clean-3 (start 12, commit
 12b85a3). `kabru_mac` is **signed off** (SIGNOFF PASS) at +119.0 ps setup and +10.2 ps hold, and its RTL has not
 changed since. The top `kabru_mte` is **not signed off**. In that run it routed clean and passed 24 of the
@@ -54,13 +62,16 @@ read -0.5 ps: the wire delay and slew at the far loads of widely spread nets are
 hold meets (+3.3 ps at FF). The ECO's repairs on the extracted wires of every mode and corner end its session at
 +11.2 ps setup and +10.0 ps hold, with 13 slew faults left at SS; its route held 2 faults from iteration 16 and
 was stopped at iteration 52, so no extracted figure after the ECO, and no finish or sign-off of the revision,
-exists yet. Every sign-off figure of the top
+exists yet; a second try of that ECO on the same wires reached +10.1 ps in its session and was stopped by the
+out-of-memory killer in its route when release-1's detailed route started (top-eco-3). The estimate's wire
+capacitance was below the extraction on every signal layer, most on M6 and M7 where the long nets run; with the
+fitted values the same estimate reads -70.6 ps and 70% of the extracted TNS (wire-rc-1). Every sign-off figure of the top
 below that rests on signoff-clean-3 belongs to the RTL before both changes. The die outline stays fixed at
 210.006 um by 272.16 um (`kabru_mac` 114.804 um by 90.18 um).
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +10.2 ps hold on extracted parasitics. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO. The timing revision at global route +0.85 ps setup and +10.0 ps hold on the route's estimate, from -15.0 ps on 54 endpoints; routed in detail -136.5 ps setup on 424 endpoints and +3.3 ps hold on the extracted wires before the ECO, +11.2 ps and +10.0 ps in the ECO's session after its repairs, not yet routed and extracted (open) | signoff-clean-3 start 12, 12b85a3; top-route-7, 4d8df34; top-route-9, 6d67e0a; top-route-10, 18ffcb2 |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +9.9 ps hold on extracted parasitics (release-1; +10.2 ps in signoff-clean-3). The timing revision at release-1's global route +1.1 ps setup and +10.0 ps hold on the fitted estimate, no overflow. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO. The timing revision at global route +0.85 ps setup and +10.0 ps hold on the route's estimate, from -15.0 ps on 54 endpoints; routed in detail -136.5 ps setup on 424 endpoints and +3.3 ps hold on the extracted wires before the ECO, +11.2 ps and +10.0 ps in the ECO's session after its repairs, not yet routed and extracted (open) | signoff-clean-3 start 12, 12b85a3; top-route-7, 4d8df34; top-route-9, 6d67e0a; top-route-10, 18ffcb2; release-1, fa1c811 and 4d7f93c |
 | tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates: TAG_WRITE 2.00, WRITE_TAG 2.50 on consecutive lines and 3.00 on the rows of one data macro, since each closes acceptance for a cycle | rtl-timing-1 bench, 5ab31e9; bench-rates-1, 67a885d |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-timing-1 bench, 5ab31e9 |
 | tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4158 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions. Responses leave one cycle after the verdict stage, 7 edges after acceptance with nothing older | rtl-timing-1, `make check-verdict-bound`, 466c959 |
@@ -91,11 +102,13 @@ read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build);
 
 Open, each with its figure in `signoff/pending`:
 
-- Release 1.0. No clean `make signoff` has run on the revised RTL. One started from a clean checkout at commit
-  843b9e7 (release-1), and at the stage times of top-route-9 and top-route-10 (synthesis to clock tree
-  30 minutes, global route 70, detailed route 90, the ECO about two hours before its route was capped, the
-  partition about 90 minutes ahead of the top) it takes longer than one working session; it goes on from its
-  content stamps in the same build folder.
+- Release 1.0. release-1, a `make signoff` from a clean checkout, has signed off `kabru_mac` with its release
+  bars and routed the top globally with no overflow; the top's detailed route, ECO, finish, sign-off, the project
+  checks on the final netlists and the hand-off follow in the same run, from its content stamps, in the next
+  session. At the stage times of release-1 (top synthesis to clock tree 30 minutes, global route 71 with 60
+  congestion iterations, detailed route about 90, each ECO round up to two hours with its route) the top alone
+  takes about seven hours. Its first global route stopped at 4 overflows after 30 congestion iterations, at the
+  east pin edges of two mirrored metadata macros (release-1).
 - The top's timing. The timing revision meets setup and hold at global route (top-route-9), and its detailed
   route misses setup by 136.5 ps on 424 endpoints on the extracted wires, with 129 slew faults at SS
   (top-route-10). The estimate and the extraction differ most in the wire delay and slew at the far loads of
