@@ -52,3 +52,16 @@ The overflowing gcells sit at (141.4, 78.1) and (140.2, 46.7), on the east pin e
 ``u_meta_data_1_0``, both mirrored so that their pins face the pair channel, where top-route-9's detailed route
 also left its last faults. The congestion reports counted 520, 191, 47, 22, 13 and 8 overflowing gcells after
 iterations 5 to 30. Commit 4d7f93c gives the route 60 iterations.
+
+kabru_mte, second global route
+------------------------------
+
+From the clock-tree stamp at commit 4d7f93c. The overflow cleared at iteration 31 of 60, after 56 minutes of
+routing; the repair then started from 64 setup and 115 hold endpoints and ended, on the fitted estimate, at::
+
+    worst slack max 1.10
+    tns max 0.00
+    globalroute__timing__hold__ws 10.0019, max_slew 0, max_cap 0
+    Total          5639046       1853386           32.87%             0 /  0 /  0
+
+with 87,978 instances. The detailed route started at 09:25.
