@@ -99,3 +99,4 @@ release-1,kabru_mac,signoff,119.02,,9.94,,0,,37213,fa1c811,make signoff from a c
 release-1,kabru_mte,5_1_grt,,,,4,,,80255,fa1c811,top on the fitted wire capacitances: clock tree +0.03 setup and +9.16 hold on the estimate with 3067 hold buffers; global route stopped after 30 congestion iterations with 4 overflows at the east pin edges of u_meta_data_1_0 and u_meta_data_3_0 (54 min)
 release-1,kabru_mte,5_1_grt,1.10,0,10.00,0,,,87978,4d7f93c,global route again with 60 congestion iterations: no overflow after iteration 31 (56 min); repair from 64 setup and 115 hold endpoints to +1.10 setup and +10.00 hold on the fitted estimate
 top-eco-3,kabru_mte,5_4_eco,10.13,,10.03,,105,,,4d7f93c,ECO round 1 again on top-route-10's extracted wires with the fitted estimate for new nets: session -136.53 to +10.13 setup and +10.03 hold with 10/6/5 slew faults left; its route at 105 faults after iteration 3 was killed by the out-of-memory killer when release-1's detailed route started
+ci-24,kabru_mte,3_3_place_gp,,,,,,,,a5fc800,.ci/run from a fresh clone with an empty HOME in 24.6 min beside release-1's top detailed route: every step passed
