@@ -14,7 +14,9 @@ Starts
 - fa1c811, 06:07, with the fitted wire capacitances of the top (run wire-rc-1) and the ECO's second round. The
   partition's route stamp held; its ECO, finish and sign-off ran, then the top through global route.
 - 4d7f93c, 08:08, with 60 congestion iterations at the top's global route (below). The top goes on from its
-  clock-tree stamp.
+  clock-tree stamp. Stopped with the session at 11:20, as the top's ECO started.
+- acac02e, 14:30 (records only since 4d7f93c): the top goes on from its route stamp, with its ECO; the
+  partition's sign-off steps run again.
 
 kabru_mac
 ---------
@@ -65,3 +67,28 @@ routing; the repair then started from 64 setup and 115 hold endpoints and ended,
     Total          5639046       1853386           32.87%             0 /  0 /  0
 
 with 87,978 instances. The detailed route started at 09:25.
+
+kabru_mte, detailed route
+-------------------------
+
+The detailed route ran 1:58:23 with 12 threads and a peak of 38.3 GB, and stopped at its iteration cap of 14 with
+19 faults, which the ECO takes.
+
+kabru_mte, ECO round 1
+----------------------
+
+On the extracted wires of the detailed route, before any repair, and after the repairs in the ECO's session::
+
+    ECO before repair func_slow: setup -98.09 ps, hold 21.03 ps, 185 slew and 0 capacitance violations
+    ECO before repair func_typical: setup 117.53 ps, hold 10.86 ps, 178 slew and 0 capacitance violations
+    ECO before repair func_fast: setup 241.90 ps, hold 2.54 ps, 215 slew and 0 capacitance violations
+    ECO before repair scan_shift_fast: setup 5429.81 ps, hold 1.60 ps, 215 slew and 0 capacitance violations
+    ECO after repair func_slow: setup 10.88 ps, hold 26.78 ps, 0 slew and 0 capacitance violations
+    ECO after repair func_fast: setup 249.38 ps, hold 10.08 ps, 0 slew and 0 capacitance violations
+    ECO after repair scan_shift_fast: setup 5429.81 ps, hold 10.05 ps, 0 slew and 0 capacitance violations
+    ECO: 172 cells added, resized or moved, 344 nets touched, 181 wires removed, 355 nets to route
+
+func_macoff reads as func at every corner. The extracted setup before repair, -98.1 ps, compares with -136.5 ps
+on the extracted wires of top-route-10, whose estimate had the kit's layer capacitances; the fitted estimate
+read +1.1 ps on this route's global wires. The ECO's first route left 1 fault after its 14 iterations, and its
+net was routed again.
