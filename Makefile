@@ -51,29 +51,48 @@ endef
 # checking what the one before it wrote: the first ECO of top-route-10 took the extracted -136.5 ps
 # to +11.2 ps in its session, on an estimate of the wires that its route then changes, so a second
 # round checks the routed result and repairs what is left. $(1) is the level's ORFS command, $(2)
-# its results, $(3) its modes.
+# its results, $(3) its modes, $(4) the stamp of its ECO inputs.
+#
+# A round of the top takes about three hours, so each finished round keeps its database, wires and
+# route report under names of its own, with a key made of the ECO's inputs and the round's own
+# input files, the wires without their date line. A later start whose key matches takes the round as it stands and goes on with the
+# next (release-1 lost its first round when the second stopped). The last round's files are copied
+# to the names that the finish reads.
 ECO_CORNERS := slow typical fast
 ECO_ROUNDS  := 2
 define orfs_eco
 $(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_extract.tcl RUN_LOG_NAME_STEM=5_4_eco_extract
-inputs="KABRU_ECO_DB=5_3_fillcell.odb KABRU_ECO_SPEF=5_4_eco_check.spef KABRU_ECO_FAULTS=5_route_drc.rpt"; \
+reports=$(subst /results/,/reports/,$(2)); \
+db=5_3_fillcell.odb; spef=5_4_eco_check.spef; faults=5_route_drc.rpt; \
 stem=5_4_eco; \
 for round in $$(seq 1 $(ECO_ROUNDS)); do \
-	rm -f $(2)/5_4_eco_needed_*; \
-	for mode in $(3); do for corner in $(ECO_CORNERS); do \
-		$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=$${stem}_check_$${mode}_$${corner} \
-			KABRU_MODES=$${mode} KABRU_ECO_CORNERS=$${corner} $$inputs || exit 1; \
-	done; done; \
-	if ! grep -qx 1 $(2)/5_4_eco_needed_*; then \
-		echo "ECO round $$round: every mode meets its limits at every corner"; \
-		if [ $$round = 1 ]; then cp $(2)/5_3_fillcell.odb $(2)/5_route.odb; fi; \
-		break; \
+	inputs="KABRU_ECO_DB=$$db KABRU_ECO_SPEF=$$spef KABRU_ECO_FAULTS=$$faults"; \
+	key=$$({ cat $(4); echo $$round; sha256sum < $(2)/$$db; grep -v '^\*DATE' $(2)/$$spef | sha256sum; sha256sum < $$reports/$$faults; } | sha256sum); \
+	kept=$(2)/5_4_eco_round$$round; \
+	if [ -f $$kept.key ] && [ "$$(cat $$kept.key)" = "$$key" ] && [ -f $$kept.odb ] && [ -f $$kept.spef ] \
+		&& [ -f $$reports/5_4_eco_round$${round}_drc.rpt ]; then \
+		echo "ECO round $$round: kept from an earlier start with the same inputs"; \
+	else \
+		rm -f $(2)/5_4_eco_needed_* $$kept.key; \
+		for mode in $(3); do for corner in $(ECO_CORNERS); do \
+			$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_check.tcl RUN_LOG_NAME_STEM=$${stem}_check_$${mode}_$${corner} \
+				KABRU_MODES=$${mode} KABRU_ECO_CORNERS=$${corner} $$inputs || exit 1; \
+		done; done; \
+		if ! grep -qx 1 $(2)/5_4_eco_needed_*; then \
+			echo "ECO round $$round: every mode meets its limits at every corner"; \
+			break; \
+		fi; \
+		$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$$stem KABRU_ECO_LOG=$$stem.log \
+			KABRU_MODES='$(3)' KABRU_ECO_CORNERS='$(ECO_CORNERS)' $$inputs || exit 1; \
+		cp $(2)/5_route.odb $$kept.odb; cp $(2)/5_4_eco_after.spef $$kept.spef; \
+		cp $$reports/5_4_eco_drc.rpt $$reports/5_4_eco_round$${round}_drc.rpt; \
+		echo "$$key" > $$kept.key; \
 	fi; \
-	$(1) run RUN_SCRIPT=$(CURDIR)/flow/common/eco.tcl RUN_LOG_NAME_STEM=$$stem KABRU_ECO_LOG=$$stem.log \
-		KABRU_MODES='$(3)' KABRU_ECO_CORNERS='$(ECO_CORNERS)' $$inputs || exit 1; \
-	inputs="KABRU_ECO_DB=5_route.odb KABRU_ECO_SPEF=5_4_eco_after.spef KABRU_ECO_FAULTS=5_4_eco_drc.rpt"; \
+	db=5_4_eco_round$$round.odb; spef=5_4_eco_round$$round.spef; faults=5_4_eco_round$${round}_drc.rpt; \
 	stem=5_4_eco_$$((round + 1)); \
-done
+done; \
+cp $(2)/$$db $(2)/5_route.odb; \
+if [ $$db != 5_3_fillcell.odb ]; then cp $(2)/$$spef $(2)/5_4_eco_after.spef; cp $$reports/$$faults $$reports/5_4_eco_drc.rpt; fi
 endef
 ECO_SCRIPTS := flow/common/kit_libraries.tcl flow/common/eco_load.tcl flow/common/eco_extract.tcl flow/common/eco_check.tcl flow/common/eco.tcl
 
@@ -148,7 +167,7 @@ $(MAC_STAMPS)/route.done: $(MAC_STAMPS)/route.hash $(MAC_STAMPS)/cts.done
 # repaired on them and only the touched nets are routed again. Otherwise the routed and filled
 # database stands as it is.
 $(MAC_STAMPS)/eco.done: $(MAC_STAMPS)/eco.hash $(MAC_STAMPS)/route.done
-	$(call orfs_eco,$(MAC_ORFS),$(MAC_RESULTS),$(MAC_MODES))
+	$(call orfs_eco,$(MAC_ORFS),$(MAC_RESULTS),$(MAC_MODES),$(MAC_STAMPS)/eco.hash)
 	touch $@
 
 $(MAC_STAMPS)/final.done: $(MAC_STAMPS)/final.hash $(MAC_STAMPS)/eco.done

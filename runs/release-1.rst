@@ -1,5 +1,5 @@
-release-1: make signoff from a clean checkout (in progress)
-============================================================
+release-1: make signoff from a clean checkout (stopped in the top's ECO)
+=========================================================================
 
 The release run: ``make signoff NUM_CORES=12`` in a fresh clone with an empty build folder. It is longer than a
 working session, so it goes on from its content stamps in the same folder; each start names its commit below.
@@ -16,7 +16,8 @@ Starts
 - 4d7f93c, 08:08, with 60 congestion iterations at the top's global route (below). The top goes on from its
   clock-tree stamp. Stopped with the session at 11:20, as the top's ECO started.
 - acac02e, 14:30 (records only since 4d7f93c): the top goes on from its route stamp, with its ECO; the
-  partition's sign-off steps run again.
+  partition's sign-off steps run again. The ECO's second round stopped with EST-0104 at 18:06 (below), so
+  ``make signoff`` failed the top's build and every step that needs it.
 
 kabru_mac
 ---------
@@ -90,5 +91,39 @@ On the extracted wires of the detailed route, before any repair, and after the r
 
 func_macoff reads as func at every corner. The extracted setup before repair, -98.1 ps, compares with -136.5 ps
 on the extracted wires of top-route-10, whose estimate had the kit's layer capacitances; the fitted estimate
-read +1.1 ps on this route's global wires. The ECO's first route left 1 fault after its 14 iterations, and its
-net was routed again.
+read +1.1 ps on this route's global wires.
+
+Each of the ECO's four routes took the wires off the nets with a wire point on a gcell edge inside a pin (283,
+138, 129 and 126 nets) and off the nets of the faults left (23, then 1, 3 and 3), and ended at its cap of 14
+iterations with 1, 4, 4 and 5 faults, all at the pin edges of ``u_meta_data_3_0`` (x = 142.25 um) and
+``u_meta_data_3_1`` facing it across their pair channel. Round 1 ran from 14:31 to 17:46. On its extracted wires::
+
+    ECO after route func_slow: setup -93.15 ps, hold 26.62 ps, 14 slew and 0 capacitance violations
+    ECO after route func_typical: setup 103.87 ps, hold 16.78 ps, 12 slew and 0 capacitance violations
+    ECO after route func_fast: setup 208.31 ps, hold 8.81 ps, 40 slew and 0 capacitance violations
+    ECO after route scan_shift_fast: setup 5430.14 ps, hold 8.81 ps, 40 slew and 0 capacitance violations
+
+The session's +10.9 ps became -93.2 ps on 103 endpoints (TNS -2,484 ps), read in a session of its own on the
+written database and wires: 68 start at ``u_meta_cache.r4_write`` and end at the write data pins of the
+metadata macros (37 of them at ``u_meta_data_2_0``), 22 start at ``row_select[6]`` and end at ``r4_field``,
+``mc_req_data`` and ``skid_data``, 8 start at ``mc_link.entry[1]`` and end at the line-buffer macros' write data,
+and 5 others. Comparing the extracted wires before and after the round, 15 nets gained more than 5 fF,
+all at the pin edges of the metadata macros' pair channels, and the six worst doubled: ``net23418`` 37.0 to 71.3
+fF, ``net23557`` 29.9 to 61.5, ``net23016`` 38.5 to 66.0 fF with its resistance 5.3 to 11.5 kOhm. That net drives
+``wd_in[102]`` of ``u_meta_data_3_0`` and three buffers up to 85 um apart; on the worst path its far load sees
+a 660 ps slew and 222 ps of wire delay. These are the nets that lost their wires ahead of the routes, as edge-pin
+or fault nets, and came back round the congested pin edge.
+
+kabru_mte, ECO round 2
+----------------------
+
+The checks of round 2 found the figures above and the 5 faults. Its repair then stopped at once::
+
+    [ERROR EST-0104] inconsistent parasitics state
+    Error: eco.tcl, 69 EST-0104
+
+Round 1 had started from the fill stage's database, whose fill cells have no supply connection; the database
+that round 1 writes has its fill tied to VDD and VSS by ``global_connect``, and the ECO took the fill out only
+after the estimate, so the estimator held changed nets when ``repair_design`` started. Round 2 had never run a
+repair before: the partition's second round found nothing to repair. The ECO now takes the fill out ahead of the
+estimate.

@@ -100,3 +100,6 @@ release-1,kabru_mte,5_1_grt,,,,4,,,80255,fa1c811,top on the fitted wire capacita
 release-1,kabru_mte,5_1_grt,1.10,0,10.00,0,,,87978,4d7f93c,global route again with 60 congestion iterations: no overflow after iteration 31 (56 min); repair from 64 setup and 115 hold endpoints to +1.10 setup and +10.00 hold on the fitted estimate
 top-eco-3,kabru_mte,5_4_eco,10.13,,10.03,,105,,,4d7f93c,ECO round 1 again on top-route-10's extracted wires with the fitted estimate for new nets: session -136.53 to +10.13 setup and +10.03 hold with 10/6/5 slew faults left; its route at 105 faults after iteration 3 was killed by the out-of-memory killer when release-1's detailed route started
 ci-24,kabru_mte,3_3_place_gp,,,,,,,,a5fc800,.ci/run from a fresh clone with an empty HOME in 24.6 min beside release-1's top detailed route: every step passed
+release-1,kabru_mte,5_2_route,,,,,19,,,4d7f93c,detailed route of the top at 12 threads: 1:58:23 and 38.3 GB at its peak; stopped at its cap of 14 iterations with 19 faults at the pin edges of the u_meta_data_3_0/3_1 pair channel
+release-1,kabru_mte,5_4_eco,-93.15,-2484.42,8.81,,5,,,acac02e,ECO round 1: extracted -98.09 setup with 185/178/215 slew faults before repair; session +10.88 setup and +10.05 hold; after its four routes (1/4/4/5 faults) -93.15 on 103 endpoints with 14/12/40 slew faults; 15 nets at the pair channels' pin edges gained over 5 fF after losing their wires ahead of the routes
+release-1,kabru_mte,5_4_eco_2,,,,,5,,,acac02e,ECO round 2 stopped at once with EST-0104 (inconsistent parasitics state): the fill of round 1's database is tied to the supplies and was taken out after the estimate; make signoff failed the top's build

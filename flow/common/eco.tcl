@@ -7,6 +7,11 @@ source [file join [file dirname [info script]] eco_load.tcl]
 # would have no wire at all, and the resizer once put a delay cell alone on a 172 um net that way
 # (top-final-1). The placement's Steiner estimate is therefore made first: the SPEF replaces it
 # on every net that it holds, and new nets get the estimate.
+# Fill is taken out before that, so that new buffers find room. A database that the ECO wrote
+# has its fill tied to the supplies, so taking it out after the estimate left changed nets behind
+# it, and the second round's repair_design stopped with EST-0104, inconsistent parasitics state
+# (release-1). The fill has no signal net, so the order changes no estimate.
+remove_fillers
 estimate_parasitics -placement
 read_extracted $eco_spef
 
@@ -60,12 +65,10 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Slew and capacitance get a margin of 15%, and setup and hold 10 ps. Hold inside the partition reads
-# a few picoseconds worse in flat timing than alone. Fill is taken out first, so that new buffers
-# find room. No incremental global route is open during the repairs: with the Steiner estimate
+# a few picoseconds worse in flat timing than alone. No incremental global route is open during the repairs: with the Steiner estimate
 # in place, repair_timing stopped in it with GRT-0703 (top-final-1). Each repair works on every
 # scene at once, and a hold buffer goes in only where the setup slack of every scene keeps its
 # margin.
-remove_fillers
 repair_design -slew_margin 15 -cap_margin 15 -verbose
 repair_timing -setup -setup_margin 10 -verbose
 repair_timing -hold -hold_margin 10 -setup_margin 10 -verbose

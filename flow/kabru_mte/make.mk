@@ -87,7 +87,7 @@ $(TOP_STAMPS)/route.done: $(TOP_STAMPS)/route.hash $(TOP_STAMPS)/cts.done
 
 # As at the partition, the ECO runs only where the extracted wires break a limit.
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.hash $(TOP_STAMPS)/route.done
-	$(call orfs_eco,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_MODES))
+	$(call orfs_eco,$(TOP_ORFS),$(TOP_RESULTS),$(TOP_MODES),$(TOP_STAMPS)/eco.hash)
 	touch $@
 
 $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/final.hash $(TOP_STAMPS)/eco.done | $(MAC_STAMPS)/final.done
