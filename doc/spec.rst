@@ -832,7 +832,12 @@ Wire estimates and the ECO
   the routes' detours to far loads.
 - The ECO checks the extracted wires of every mode at every corner, each in a session of its own, and repairs
   them where a limit is broken: slew and capacitance, setup, hold and the faults that the detailed route left.
-  It then routes the changed nets, extracts its result and checks that again, up to two rounds.
+  It then routes the changed nets, extracts its result and checks that again, up to two rounds. A finished
+  round is kept with a key of its inputs, so that a later start goes on from it.
+- The route takes the wires off the nets of the faults left and of the nets whose wires end on a pin at a gcell
+  edge, and those nets come back round the congested pin edges of the metadata pair channels: in release-1 the
+  first round's session read +10.9 ps, and its routed result -93.2 ps on 103 endpoints, with 15 nets grown by
+  more than 5 fF, the worst doubled. The second round repairs on those wires.
 
 Timing budgets
 --------------

@@ -18,13 +18,18 @@ flat, so a cell without a register's or macro's name takes the unit of the neare
 
 ## Status
 
-Release 1.0 is being built by run release-1, a `make signoff` from a clean checkout that outlasts one working
-session and goes on from its content stamps (last started at commit 4d7f93c). In it `kabru_mac` is **signed off**
-on the current RTL and flow: SIGNOFF PASS with 26 checks passed, and its release bars (`--release`) pass with 27,
-at +119.0 ps setup and +9.9 ps hold. The top `kabru_mte` has reached its detailed route: global route ends with
-no overflow at +1.1 ps setup and +10.0 ps hold on an estimate whose layer capacitances are now fitted to the
-extracted wires of the earlier routed top (run wire-rc-1). The top is **not yet signed off**; its ECO, which now
-checks its own routed result and repairs again in a second round, and its sign-off follow in the same run.
+Release 1.0 is not yet built. Run release-1, a `make signoff` from a clean checkout that outlasted its working
+sessions and went on from its content stamps (last started at commit acac02e), signed off `kabru_mac` on the
+current RTL and flow: SIGNOFF PASS with 26 checks passed, and its release bars (`--release`) pass with 27, at
++119.0 ps setup and +9.9 ps hold. The top `kabru_mte` routed globally with no overflow at +1.1 ps setup and
++10.0 ps hold on the fitted estimate, and in detail with 19 faults at its iteration cap. On the extracted wires it
+read -98.1 ps setup at SS with 185 slew faults; the ECO's first round repaired that to +10.9 ps in its session,
+and its routed result read -93.2 ps on 103 endpoints, because the nets that the route took up again at the
+congested pin edges of the metadata pair channels came back with detours, the worst with twice its capacitance.
+The second round then stopped at once with an estimator error (EST-0104), which the ECO now avoids, so the top
+is **not signed off** and release-1 did not reach the top's sign-off, the project checks on the final netlists
+or the hand-off. The same second round, run on its own on release-1's first-round database with the fix
+(top-eco-4), is recorded in runs/.
 
 `make signoff` last ran from a clean checkout through both levels in run signoff-clean-3 (start 12, commit
 12b85a3). `kabru_mac` is **signed off** (SIGNOFF PASS) at +119.0 ps setup and +10.2 ps hold, and its RTL has not
@@ -71,7 +76,7 @@ below that rests on signoff-clean-3 belongs to the RTL before both changes. The 
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +9.9 ps hold on extracted parasitics (release-1; +10.2 ps in signoff-clean-3). The timing revision at release-1's global route +1.1 ps setup and +10.0 ps hold on the fitted estimate, no overflow. The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO. The timing revision at global route +0.85 ps setup and +10.0 ps hold on the route's estimate, from -15.0 ps on 54 endpoints; routed in detail -136.5 ps setup on 424 endpoints and +3.3 ps hold on the extracted wires before the ECO, +11.2 ps and +10.0 ps in the ECO's session after its repairs, not yet routed and extracted (open) | signoff-clean-3 start 12, 12b85a3; top-route-7, 4d8df34; top-route-9, 6d67e0a; top-route-10, 18ffcb2; release-1, fa1c811 and 4d7f93c |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +9.9 ps hold on extracted parasitics (release-1; +10.2 ps in signoff-clean-3). The timing revision at release-1's global route +1.1 ps setup and +10.0 ps hold on the fitted estimate, no overflow; routed in detail -98.1 ps setup at SS on the extracted wires, and after the ECO's first round -93.2 ps on 103 endpoints and +8.8 ps hold (open). The routed top of the RTL before the closure changes -60.9 ps setup at SS on 613 endpoints and -5.2 ps hold at FF in `scan_shift` on 8 (open). The closure RTL routed in detail -74.2 ps setup on 288 endpoints and -10.7 ps hold on the extracted wires before any ECO. The timing revision at global route +0.85 ps setup and +10.0 ps hold on the route's estimate, from -15.0 ps on 54 endpoints; routed in detail -136.5 ps setup on 424 endpoints and +3.3 ps hold on the extracted wires before the ECO, +11.2 ps and +10.0 ps in the ECO's session after its repairs, not yet routed and extracted (open) | signoff-clean-3 start 12, 12b85a3; top-route-7, 4d8df34; top-route-9, 6d67e0a; top-route-10, 18ffcb2; release-1, fa1c811, 4d7f93c and acac02e |
 | tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates: TAG_WRITE 2.00, WRITE_TAG 2.50 on consecutive lines and 3.00 on the rows of one data macro, since each closes acceptance for a cycle | rtl-timing-1 bench, 5ab31e9; bench-rates-1, 67a885d |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-timing-1 bench, 5ab31e9 |
 | tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4158 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions. Responses leave one cycle after the verdict stage, 7 edges after acceptance with nothing older | rtl-timing-1, `make check-verdict-bound`, 466c959 |
@@ -102,13 +107,14 @@ read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build);
 
 Open, each with its figure in `signoff/pending`:
 
-- Release 1.0. release-1, a `make signoff` from a clean checkout, has signed off `kabru_mac` with its release
-  bars and routed the top globally with no overflow; the top's detailed route, ECO, finish, sign-off, the project
-  checks on the final netlists and the hand-off follow in the same run, from its content stamps, in the next
-  session. At the stage times of release-1 (top synthesis to clock tree 30 minutes, global route 71 with 60
-  congestion iterations, detailed route about 90, each ECO round up to two hours with its route) the top alone
-  takes about seven hours. Its first global route stopped at 4 overflows after 30 congestion iterations, at the
-  east pin edges of two mirrored metadata macros (release-1).
+- Release 1.0. release-1 signed off `kabru_mac` with its release bars and stopped in the top's ECO (above). The
+  next start of `make signoff` redoes the ECO of both levels, since its script changed, and keeps each finished
+  ECO round from then on. At release-1's stage times (top synthesis to clock tree 30 minutes, global route 71
+  with 60 congestion iterations, detailed route two hours, ECO rounds about three hours each with up to four
+  routes) the top alone takes about nine hours, more than one working session.
+- The metadata pair channels. Each facing pair of data macros puts two pin edges of 256-bit write and read
+  buses into one 17.4 um channel. The detailed route of release-1 left its 19 faults there, every ECO route 1 to 5
+  more, and the nets rerouted there carry the setup miss after the ECO's first round (release-1).
 - The top's timing. The timing revision meets setup and hold at global route (top-route-9), and its detailed
   route misses setup by 136.5 ps on 424 endpoints on the extracted wires, with 129 slew faults at SS
   (top-route-10). The estimate and the extraction differ most in the wire delay and slew at the far loads of
