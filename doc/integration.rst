@@ -217,7 +217,7 @@ chip should balance on the mean register arrival, because the port budgets count
      -
 
 The timing models carry the built tree as the clock tree path of ``clk``, rise edge: 228.2 to 297.7 ps at slow,
-179.5 to 240.9 ps at typical and 154.4 to 212.9 ps at fast. The clock slew reaches 61.7 ps at TT on 3 pins
+179.5 to 240.9 ps at typical and 154.4 to 212.9 ps at fast (the hand-off models of signoff-clean-3 start 12). The clock slew reaches 61.7 ps at TT on 3 pins
 against the 60 ps that sign-off allows (open).
 
 Port budgets
@@ -435,7 +435,8 @@ The implementation is open in these points (``signoff/pending``, signoff-clean-3
   cache's row select and merge, and hold by 5.2 ps at FF in scan_shift on 8 endpoints (``cfg_awvalid`` to
   ``cfg_awready``); flat timing over both levels finds the same setup misses and -4.4 ps of hold at FF in
   scan_shift on 6 endpoints. The RTL changes since address the setup paths; the revised top is not yet signed
-  off (top-route-10: -136.5 ps on 424 endpoints on the extracted wires ahead of its ECO).
+  off (release-1: -98.1 ps on the extracted wires of its detailed route, -93.2 ps on 103 endpoints after the
+  ECO's first round, at nets rerouted round the congested pin edges of the metadata pair channels).
 - 5 pins exceed the 320 ps slew limit at SS, 20 at TT and 30 at FF.
 - The top's VSS drop is 1.613% against its 1.6% share. The sum over both levels meets the limit.
 - 3 clock pins reach 61.7 ps of slew at TT against 60 ps.
@@ -445,4 +446,5 @@ The implementation is open in these points (``signoff/pending``, signoff-clean-3
 - The SRAMs are the kit's fakeram views, with one timing table for every corner, so the timing around them, and
   SRAM power and IR drop, are estimates.
 - The timing models list VDD, VSS and VDD_MAC as plain input pins without arcs, and give as area the sum of the
-  cells' Liberty areas (30,589 um\ :sup:`2` at the top), not the outline.
+  cells' Liberty areas (30,589 um\ :sup:`2` at the top in the hand-off models of signoff-clean-3 start 12), not
+  the outline.
