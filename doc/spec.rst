@@ -616,7 +616,7 @@ Cells by unit
 
 The flow's synthesis gives 37,213 cells for ``kabru_mac`` and 72,489 for the top after the changes F1 to F3 and T1
 of the design review (63,434 before F1 to F3, 67,817 before T1), against planned sizes of 38,000 and 64,000. The top's count by unit comes
-from ``scripts/unit_cells.py``, which synthesizes each unit on its own with LVT cells. Logic is not shared across
+from ``scripts/unit_cells.py`` (run unit-cells-1), which synthesizes each unit on its own with LVT cells. Logic is not shared across
 a unit's ports there, so the units add up to a little more than their parent, and the flow's multi-threshold
 mapping for delay gives about 25% more cells in all. The partition's count is the flow's own, which keeps its
 hierarchy.
