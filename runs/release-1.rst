@@ -18,6 +18,8 @@ Starts
 - acac02e, 14:30 (records only since 4d7f93c): the top goes on from its route stamp, with its ECO; the
   partition's sign-off steps run again. The ECO's second round stopped with EST-0104 at 18:06 (below), so
   ``make signoff`` failed the top's build and every step that needs it.
+- d7fd11b, 19:12, with the fill taken out ahead of the ECO's estimate and each finished ECO round kept: the ECO
+  of both levels runs again, since its script changed.
 
 kabru_mac
 ---------

@@ -104,3 +104,4 @@ release-1,kabru_mte,5_2_route,,,,,19,,,4d7f93c,detailed route of the top at 12 t
 release-1,kabru_mte,5_4_eco,-93.15,-2484.42,8.81,,5,,,acac02e,ECO round 1: extracted -98.09 setup with 185/178/215 slew faults before repair; session +10.88 setup and +10.05 hold; after its four routes (1/4/4/5 faults) -93.15 on 103 endpoints with 14/12/40 slew faults; 15 nets at the pair channels' pin edges gained over 5 fF after losing their wires ahead of the routes
 release-1,kabru_mte,5_4_eco_2,,,,,5,,,acac02e,ECO round 2 stopped at once with EST-0104 (inconsistent parasitics state): the fill of round 1's database is tied to the supplies and was taken out after the estimate; make signoff failed the top's build
 unit-cells-1,kabru_mte,unit_synthesis,,,,,,,52799,7ffcd19,cells by unit of the top with scripts/unit_cells.py (LVT; each unit alone): every count equals the specification table
+top-eco-4,kabru_mte,5_4_eco_2,10.05,,10.00,,,,,eaefdda,ECO round 2 on release-1 round 1 with the fill taken out before the estimate: no EST-0104; session -93.15 to +10.05 setup and +10.00 hold with 6 slew faults left at each corner; stopped in its first route for release-1
