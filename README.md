@@ -28,8 +28,9 @@ and its routed result read -93.2 ps on 103 endpoints, because the nets that the 
 congested pin edges of the metadata pair channels came back with detours, the worst with twice its capacitance.
 The second round then stopped at once with an estimator error (EST-0104), which the ECO now avoids, so the top
 is **not signed off** and release-1 did not reach the top's sign-off, the project checks on the final netlists
-or the hand-off. The same second round, run on its own on release-1's first-round database with the fix
-(top-eco-4), is recorded in runs/.
+or the hand-off. The same second round, run on its own on release-1's first-round database with the fix,
+repaired to +10.05 ps setup and +10.0 ps hold in its session and was stopped in its route to give the machine to
+release-1's next start (top-eco-4), which redoes the ECO of both levels with the fixed script.
 
 `make signoff` last ran from a clean checkout through both levels in run signoff-clean-3 (start 12, commit
 12b85a3). `kabru_mac` is **signed off** (SIGNOFF PASS) at +119.0 ps setup and +10.2 ps hold, and its RTL has not
