@@ -242,9 +242,12 @@ proc route_faults {report} {
   return $faults
 }
 
-# A route that ends with faults left gives up their nets and routes them again, up to three times.
-# The ECO route of top-route-10 held 2 faults from its sixteenth iteration past its twentieth, so
-# the route stops at the level's iteration cap and the nets of what it leaves start afresh.
+# A route that ends with faults left gives up their nets and routes them again, once. The ECO route
+# of top-route-10 held 2 faults from its sixteenth iteration past its twentieth, so the route stops
+# at the level's iteration cap and the nets of what it leaves start afresh. In release-1's first
+# round the first route left 1 fault and three more routes of this kind left 4, 4 and 5 at the same
+# pin edges, half an hour each, while the nets that they took up came back longer; so one is kept,
+# and the next round checks what is left.
 proc route_eco {block grt_args route_args route_report} {
   set stops 0
   set rounds 0
@@ -255,7 +258,7 @@ proc route_eco {block grt_args route_args route_report} {
     global_route {*}$grt_args
     if {![catch {detailed_route {*}$route_args} message]} {
       set faults [route_faults $route_report]
-      if {$faults == 0 || $rounds == 3} break
+      if {$faults == 0 || $rounds == 1} break
       incr rounds
       puts "ECO: route round $rounds left $faults faults, [unroute_fault_nets $block $route_report] of their nets unrouted"
       continue
