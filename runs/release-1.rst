@@ -19,7 +19,11 @@ Starts
   partition's sign-off steps run again. The ECO's second round stopped with EST-0104 at 18:06 (below), so
   ``make signoff`` failed the top's build and every step that needs it.
 - d7fd11b, 19:12, with the fill taken out ahead of the ECO's estimate and each finished ECO round kept: the ECO
-  of both levels runs again, since its script changed.
+  of both levels runs again, since its script changed. The partition's ECO, finish and views came out byte for
+  byte as before (its routed and final databases, abstract and timing models), so the top's floorplan inputs
+  held and the top went on from its route stamp. Stopped at 19:37 in the top's first repair, to take the ECO's
+  extra routes of fault nets from three to one (below).
+- d8c9bf6, 19:40: the ECO of both levels again.
 
 kabru_mac
 ---------

@@ -108,11 +108,12 @@ read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build);
 
 Open, each with its figure in `signoff/pending`:
 
-- Release 1.0. release-1 signed off `kabru_mac` with its release bars and stopped in the top's ECO (above). The
-  next start of `make signoff` redoes the ECO of both levels, since its script changed, and keeps each finished
-  ECO round from then on. At release-1's stage times (top synthesis to clock tree 30 minutes, global route 71
-  with 60 congestion iterations, detailed route two hours, ECO rounds about three hours each with up to four
-  routes) the top alone takes about nine hours, more than one working session.
+- Release 1.0. release-1 signed off `kabru_mac` with its release bars and stopped in the top's ECO (above). Its
+  next start (commit d8c9bf6) redoes the ECO of both levels, since its script changed, and keeps each finished
+  ECO round from then on; the partition's ECO came out byte for byte as before, so the top goes on from its
+  route. At release-1's stage times (top synthesis to clock tree 30 minutes, global route 71 with 60 congestion
+  iterations, detailed route two hours, an ECO round about three hours with its four routes, which are now two)
+  the top alone takes about nine hours, more than one working session.
 - The metadata pair channels. Each facing pair of data macros puts two pin edges of 256-bit write and read
   buses into one 17.4 um channel. The detailed route of release-1 left its 19 faults there, every ECO route 1 to 5
   more, and the nets rerouted there carry the setup miss after the ECO's first round (release-1).
