@@ -106,3 +106,4 @@ release-1,kabru_mte,5_4_eco_2,,,,,5,,,acac02e,ECO round 2 stopped at once with E
 unit-cells-1,kabru_mte,unit_synthesis,,,,,,,52799,7ffcd19,cells by unit of the top with scripts/unit_cells.py (LVT; each unit alone): every count equals the specification table
 top-eco-4,kabru_mte,5_4_eco_2,10.05,,10.00,,,,,eaefdda,ECO round 2 on release-1 round 1 with the fill taken out before the estimate: no EST-0104; session -93.15 to +10.05 setup and +10.00 hold with 6 slew faults left at each corner; stopped in its first route for release-1
 ci-25,kabru_mte,3_3_place_gp,,,,,,,,764081e,.ci/run from a fresh clone with an empty HOME in 14.7 min beside release-1: every step passed
+ci-26,kabru_mte,3_3_place_gp,,,,,,,,c79c5ff,.ci/run from a fresh clone with an empty HOME in 17.9 min beside release-1: every step passed

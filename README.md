@@ -104,7 +104,7 @@ the bench with 12 runs, coverage and mutants on both levels, and the verdict-bou
 selftests, which count the abort pulses that meet a held MAC verdict; `make signoff` from a clean checkout through both levels (signoff-clean-3, start 12); `kabru_mac` to
 GDS and signed off, with its hand-off views; the UPF of both levels; the hand-off of both levels with every view
 read back once (`make handoff-check`, run handoff-1 on signoff-clean-3's build); the IR budget over both levels
-(`make check-ir-budget`); `make ci` (last run ci-25).
+(`make check-ir-budget`); `make ci` (last run ci-26).
 
 Open, each with its figure in `signoff/pending`:
 
