@@ -23,7 +23,11 @@ Starts
   byte as before (its routed and final databases, abstract and timing models), so the top's floorplan inputs
   held and the top went on from its route stamp. Stopped at 19:37 in the top's first repair, to take the ECO's
   extra routes of fault nets from three to one (below).
-- d8c9bf6, 19:40: the ECO of both levels again.
+- d8c9bf6, 19:40: the ECO of both levels again. The partition's came out as before (round 2: every mode meets
+  its limits at every corner). The top's first round repeated release-1's figures to the digit (before repair
+  -98.09 ps, in its session +10.88 ps setup and +10.05 ps hold, 172 cells and 355 nets to route); its first
+  route left 1 fault at 21:45 and its one further route of the fault nets was running at 21:51, when this
+  record was written, ahead of the end of the working session.
 
 kabru_mac
 ---------
