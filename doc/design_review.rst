@@ -148,7 +148,7 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - the interface rule: the master changes its AXI4-Lite outputs only at a ``clk`` edge that ends a cycle in
        which ``cfg_phase`` is high
      - the bench's port assertion in every run, and ``make check-axi-launch-selftest``, in which a master that
-       launches one cycle early fails runs resets and modes
+       launches one cycle early fails run modes
    * - S4
      - the same as F2
      - high

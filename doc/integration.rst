@@ -10,9 +10,9 @@ run that measured it.
 
 The layout figures below come from run signoff-clean-3, built on the top's RTL before the closure changes F1 to
 F3 and the timing revision T1 of the design review; the chains, clock arrivals and drops of a layout of the
-current RTL will differ. ``kabru_mac`` was signed off in that run. Its RTL is unchanged since, but its ECO now
-runs up to two rounds, so a partition rebuilt now is not the signed-off one until it is signed off again. The
-top is not signed off, and `Known limitations`_ lists what is open.
+current RTL will differ. ``kabru_mac`` was signed off in that run, and again in run release-1 on the same RTL
+with the ECO of up to two rounds (+119.0 ps setup, +9.9 ps hold, release bars passed). The top is not signed
+off, and `Known limitations`_ lists what is open.
 
 Supplies and bumps
 ------------------

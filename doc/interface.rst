@@ -516,7 +516,8 @@ before request B. *Same line* means the same 64-byte data line.
      - later requests wait behind A, and their order is kept
    * - line buffer
      - every request holds an entry from acceptance until its response has been sent and its memory work is
-       done, and a few entries are kept in reserve
+       done, except a read outside MAC regions, which frees it when its memory read is issued. A few entries
+       are kept in reserve
      - ``sc_req_ready`` stays low while too few entries are free (the specification gives the reserve). No
        request is lost, and the requests held out are accepted in order once entries are freed
    * - lanes
@@ -795,8 +796,9 @@ pin falls, before the synchronizer has caught up.
        the pin fell may or may not take effect, and its B transfer may not come. A write whose AW or W is still
        held at the port when the pin falls never takes effect. The R transfer of a read in progress may not come.
        ``cfg_irq`` falls. Requests already past their region match finish with the settings that they saw
-       there, and every open MAC request keeps the key that it was accepted under.
-       The ``clk`` domain is otherwise untouched
+       there, and every open MAC request keeps the key that it was accepted under. If the key was not zero,
+       ``sc_req_ready`` stays low from the register reset until the lanes' key copy has been cleared, as after a
+       KEY write. The ``clk`` domain is otherwise untouched
      - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``, ``cfg_rvalid``
 
 - At power-up both resets must be asserted together for at least 8 ``clk`` cycles with ``clk`` running.

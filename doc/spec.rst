@@ -77,13 +77,14 @@ The partition has the modes ``func`` and ``scan_shift``.
 Data flow
 ---------
 
-A request enters from the system cache on the west side and is registered at the pins. The lookup pipeline
-finds the region of the address, forms the metadata addresses, and reads the colors from the metadata cache.
-At the same time the request is matched against the open entries of the line buffer. Every request takes a
-line-buffer entry, which holds its state until its response has been sent, and for writes and MAC requests the
-line's data while it waits for memory or for a lane. Memory requests leave on the east side. For a MAC request
-the line is sent from the line buffer to one of the lanes in ``kabru_mac``, and the lane's MAC is compared with,
-or stored into, the cached MAC line. Responses return to the system cache in request order.
+A request enters from the system cache on the west side and is registered at the pins. The lookup pipeline finds
+the region of the address, forms the metadata addresses, and reads the colors from the metadata cache. At the same
+time the request is matched against the open entries of the line buffer. Every request takes a line-buffer entry,
+which holds its state until its response has been sent (a tag-only read frees it earlier, see `Line buffer`_), and
+for writes and MAC requests the line's data while it waits for memory or for a lane. Memory requests leave on the
+east side. For a MAC request the line is sent from the line buffer to one of the lanes in ``kabru_mac``, and the
+lane's MAC is compared with, or stored into, the cached MAC line. Responses return to the system cache in request
+order.
 
 - Regions. Four naturally aligned regions of 2\ :sup:`k` bytes, each with a tag-check enable, a MAC enable and
   the bases of its color table and MAC table. The tables are aligned to their size, so a metadata address is an
@@ -276,9 +277,10 @@ because 64 rows is the smallest depth of the kit's 256-bit macro.
 
 Acceptance keeps entries in reserve. ``sc_req_ready`` is registered, so a first beat can be taken at the edge at
 which it falls. Ready therefore needs one free entry, one more while a first beat may be in flight, and one more
-while a tag-only read is outstanding, so that its data always finds an entry. Ready is also low while the request
-queue holds three or four requests, in the two cycles before a possible lane start (see `MAC lanes`_), and in
-the two or three cycles that each lane result reserves, or longer while a result waits past its slot (see `Lane
+while a tag-only read is outstanding, so that its data always finds an entry. Ready is also low after any cycle in
+which a request waits in the request queue (see `Acceptance and the verdict bound`_), while the reorder stage
+could not take the requests still to come, in the two cycles before a possible lane start (see `MAC lanes`_), and
+in the two or three cycles that each lane result reserves, or longer while a result waits past its slot (see `Lane
 result slot`_).
 
 Each request is matched against all 16 line addresses in cycle 0 and depends on every open write on its line.
@@ -329,9 +331,10 @@ Each lane computes one MAC in 66 cycles.
   H0 and H1 with an AND-OR that gives zero when no lane finishes, adds them, and registers the result.
 
 The chaining input is formed from a working copy of the key in the ``clk`` domain, and not from the KEY
-registers. The copy is loaded from the registers in every cycle in which no MAC request is open, that is, none
-is in the request queue, the lookup, the retry queue, the verdict register, the reorder stage, the verdict
-stage, a line-buffer entry, the dispatch queue or a lane pass.
+registers. The copy is loaded from the registers in every cycle in which no request waits at the pin register
+or in the request queue, whose kind is not known before region match, and no MAC request is in the lookup, the
+retry queue, the verdict register, the reorder stage, the verdict stage, a line-buffer entry, the dispatch queue
+or a lane pass.
 Acceptance is closed while the copy differs from the registers, so after a KEY write the open MAC requests
 finish with the old key, the copy is then loaded, and every request accepted after that uses the new key. Under
 sustained MAC traffic a KEY write therefore stalls acceptance for up to about 70 cycles. A ``rst_cfg_n`` reset
@@ -458,8 +461,9 @@ has been written 0 and then 1.
 Resets
 ------
 
-``rst_n`` resets the ``clk`` domain and ``rst_cfg_n`` the ``cfg_clk`` domain. All registers have a synchronous
-reset, because no ASAP7 scan flop has an asynchronous one.
+``rst_n`` resets the ``clk`` domain and ``rst_cfg_n`` the ``cfg_clk`` domain. Control registers have a
+synchronous reset, because no ASAP7 scan flop has an asynchronous one. Data and payload registers (pin
+registers, the lane bus and working state) have none.
 
 - Each reset passes a two-flop synchronizer on ``clk`` for its assertion as well as its release. With an
   asynchronous assertion some configuration registers would clear at one ``cfg_clk`` edge and others at the next,
@@ -665,8 +669,9 @@ hierarchy.
      - the first-fault registers
    * - ``kabru_core``, in all
      - 52,799
-     - the units above, with the working key (256 flops and its compare), the reorder stage of eight verdicts,
-       the verdict stage, the tag-check results kept by entry and the disposition logic
+     - the units above but ``kabru_fault_syndrome``, which sits beside the core in ``kabru_mte``, with the
+       working key (256 flops and its compare), the reorder stage of eight verdicts, the verdict stage, the
+       tag-check results kept by entry and the disposition logic
    * - ``kabru_regfile``
      - 2,736
      - four region registers, eight key words, control, syndrome and power registers, and the AXI4-Lite slave
@@ -812,8 +817,9 @@ Clock tree
   With the RTL's ICGx2 the port buffer won, and the pin saw about 151 ps, 27 ps later than the target, because
   the gate alone took 63 ps to drive the pin. The hook therefore makes the lane clock gate an SLVT ICGx4, which
   reaches the pin at about 115 ps from the port buffer on placement parasitics.
-- The lane clock gate and the ``cfg_clk`` gate are placed by script next to their loads. The lane clock gate sits
-  at the partition's clock pin.
+- The plan places the lane clock gate and the ``cfg_clk`` gate by script near their loads. The flow does not yet:
+  the placer places both gates with the rest of the logic, and the hook above chooses only the tree net that
+  drives the lane clock gate (open).
 - SRAM clock pins join the register tree. They are taken off the net before the tree is built. Each SRAM then
   gets a buffer of its own, 2 um outside its edge at the clock pin, fed by the net that feeds the leaf buffer of
   the register nearest to the pin, so it is clocked with the logic around it and loads no leaf net of the

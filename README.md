@@ -19,7 +19,7 @@ flat, so a cell without a register's or macro's name takes the unit of the neare
 ## Status
 
 Release 1.0 is not yet built. Run release-1, a `make signoff` from a clean checkout that outlasted its working
-sessions and went on from its content stamps (last started at commit acac02e), signed off `kabru_mac` on the
+sessions and went on from its content stamps (last started at commit d8c9bf6), signed off `kabru_mac` on the
 current RTL and flow: SIGNOFF PASS with 26 checks passed, and its release bars (`--release`) pass with 27, at
 +119.0 ps setup and +9.9 ps hold. The top `kabru_mte` routed globally with no overflow at +1.1 ps setup and
 +10.0 ps hold on the fitted estimate, and in detail with 19 faults at its iteration cap. On the extracted wires it
@@ -88,7 +88,7 @@ below that rests on signoff-clean-3 belongs to the RTL before both changes. The 
 | SLVT share | at most 35% of cells | 18.3% of 110,567 cells in both final netlists (17.8% at the top, 19.2% in `kabru_mac`) | signoff-clean-3 start 12, 12b85a3 |
 | port budgets | SC 445 ps, MC 555 ps, AXI4-Lite 1,000 ps outside | held by the SDC; the sdc, constrained and exceptions checks pass at both levels, and flat timing finds 165.6 ps of setup and 40.5 ps of hold or more on the paths across the partition's edge | mac-signoff-3, 7798ef8; signoff-clean-3 start 12, 12b85a3 |
 | insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 257.3 to 315.9 ps (mean 275.0), skew 58.6 ps, the partition's registers by 284.1 ps; `cfg_clk` 252.0 to 297.9 ps, skew 45.9 ps. Clock slew 61.7 ps at TT on 3 pins against sign-off's 60 ps (open); with a buffer for each SRAM the clock-tree stage gives at worst 40.2 ps at SS and 34.8 ps at TT, not yet routed | signoff-clean-3 start 12, 12b85a3; top-cts-7, 4d8df34 |
-| static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` 0.16% on VDD_MAC and 0.15% on VSS against its 0.8% share; the top's VDD 1.28%, VDD_MAC 1.32% and VSS 1.613% against its 1.6% share (open: VSS 0.013 points over); both levels added at 1.25 times: VDD 1.60%, VDD_MAC 1.85%, VSS 2.20% against 3% (`make check-ir-budget`). With M8 every 10 um over the partition and SRAM power counted, estimated on that layout: VSS 1.41%, VDD 1.53%, VDD_MAC 0.97% | signoff-clean-3 start 12, 12b85a3; top-grid-2, 5b44135 |
+| static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | `kabru_mac` 0.16% on VDD_MAC and 0.15% on VSS against its 0.8% share; the top's VDD 1.28%, VDD_MAC 1.32% and VSS 1.613% against its 1.6% share (open: VSS 0.013 points over); both levels added at 1.25 times: VDD 1.60%, VDD_MAC 1.85%, VSS 2.20% against 3% (`make check-ir-budget`). With M8 every 10 um over the partition and SRAM power counted, estimated on that layout: the top alone VSS 1.41%, VDD 1.53%, VDD_MAC 0.97%, both levels added at 1.25 times VDD 1.92%, VDD_MAC 1.41%, VSS 1.95% | signoff-clean-3 start 12, 12b85a3; top-grid-2, 5b44135 |
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 6.48 um outside the partition | signoff-clean-3 start 12, 12b85a3 |
 | power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | no unknown in 11,359 always-on flop and SRAM output bits, 71 clamps and 12 control outputs over two power cycles, on both final netlists | signoff-clean-3 start 12, 12b85a3 |
 | scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,168 to 2,171 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists | signoff-clean-3 start 12, 12b85a3 |
@@ -151,7 +151,7 @@ gate-level checks), Python 3, with KLayout's Python module and NumPy for the pic
 | `make ci` | the test command: lock, design, bench, mutant and coverage checks on both levels, the verdict-bound check and the bench selftests, the top through global placement on the partition's abstract, the early sign-off run of both levels and the floorplan check |
 | `make signoff` | both levels rebuilt to GDS where their inputs changed, ECOs included, the sign-off command on each, its release bars (`--release`) on each level whose sign-off passed, the project's own checks and their selftests, and the hand-off views in `build/handoff/` |
 | `make final-mac`, `make final-top` | each level through routing, ECO and GDS (`NUM_CORES`, default 4); `place-*`, `cts-*`, `route-*` and `eco-*` stop earlier |
-| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, UPF, pin order, scan chains and bump map of both levels, then `make handoff-check`, which reads each view back in sta, OpenROAD and KLayout |
+| `make handoff` | GDS, LEF, Liberty for each corner, netlist, SPEF, SDC for each mode, UPF, pin order and scan chains of both levels, the top's bump map, then `make handoff-check`, which reads each view back in sta, OpenROAD and KLayout |
 | `make early-mac`, `make early-top` | `signoff run --early` on the placed database |
 | `make check-floorplan-top` | utilization, keep-outs, pin sides, macro orientation, chains and layers of the placed top |
 | `make check-verdict-bound` | every bench run on the RTL with an assertion bound into the design on each verdict of a color lookup that hits, its latency histogram, and a count of the abort pulses that meet a held MAC verdict leaving the reorder stage, which run power must reach |
