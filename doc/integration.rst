@@ -8,11 +8,9 @@ clock, constrain, connect and test the block. What is seen at the ports and regi
 kabru-mte interface, and the reasons behind the figures are in the kabru-mte specification. Each figure names the
 run that measured it.
 
-The layout figures below come from run signoff-clean-3, built on the top's RTL before the closure changes F1 to
-F3 and the timing revision T1 of the design review; the chains, clock arrivals and drops of a layout of the
-current RTL will differ. ``kabru_mac`` was signed off in that run, and again in run release-1 on the same RTL
-with the ECO of up to two rounds (+119.0 ps setup, +9.9 ps hold, release bars passed). The top is not signed
-off, and `Known limitations`_ lists what is open.
+The layout figures below come from run release-1, the build of release 1.0 (commit d8c9bf6). ``kabru_mac`` is
+signed off in it (+119.0 ps setup, +9.9 ps hold, release bars passed). The top is not signed off, and `Known
+limitations`_ lists what is open.
 
 Supplies and bumps
 ------------------
@@ -56,7 +54,7 @@ grid and IR drop). Sign-off feeds the grid at points on the M9 straps under the 
 the package is outside the limit. ``make check-ir-budget`` scales each level's sign-off drop by 1.25 and adds
 the levels per rail.
 
-.. list-table:: Static drop, signoff-clean-3 start 12
+.. list-table:: Static drop, release-1
    :header-rows: 1
    :widths: 16 21 21 21 21
 
@@ -66,19 +64,19 @@ the levels per rail.
      - sum at 1.25 times
      - limit
    * - VDD
-     - 1.283%
+     - 1.542%
      - (no VDD)
-     - 1.604%
+     - 1.927%
      - 3%
    * - VDD_MAC
-     - 1.321%
-     - 0.156%
-     - 1.846%
+     - 0.956%
+     - 0.153%
+     - 1.386%
      - 3%
    * - VSS
-     - 1.613%
-     - 0.148%
-     - 2.201%
+     - 1.416%
+     - 0.145%
+     - 1.951%
      - 3%
 
 Every rail meets the limit over both levels. The top's VSS drop is 0.013 points over its own share, so the top's
@@ -176,7 +174,7 @@ The trees are built to balance the block with the system cache and the memory co
 for ``clk``, the partition's registers included, and 420 ps for ``cfg_clk``, with 80 ps of skew, at SS. The
 chip should balance on the mean register arrival, because the port budgets count from it.
 
-.. list-table:: Register clock arrival after the ``clk`` pin, func mode, signoff-clean-3 start 12 (check-clock-tree)
+.. list-table:: Register clock arrival after the ``clk`` pin, func mode, release-1 (check-clock-tree)
    :header-rows: 1
    :widths: 14 10 12 12 12 12 28
 
@@ -189,36 +187,36 @@ chip should balance on the mean register arrival, because the port budgets count
      - note
    * - ``clk``
      - SS
-     - 257.3 ps
-     - 275.0 ps
-     - 315.9 ps
-     - 58.6 ps
-     - 13,499 sinks, partition's registers by 284.1 ps
+     - 237.3 ps
+     - 268.7 ps
+     - 302.9 ps
+     - 65.6 ps
+     - 14,707 sinks, partition's registers by 302.9 ps
    * - ``clk``
      - FF
-     - 168.8 ps
-     - 184.8 ps
-     - 220.7 ps
-     - 52.0 ps
-     - partition's registers by 191.7 ps
+     - 157.5 ps
+     - 179.0 ps
+     - 214.5 ps
+     - 57.0 ps
+     - partition's registers by 197.3 ps
    * - ``cfg_clk``
      - SS
-     - 252.0 ps
-     - 272.5 ps
-     - 297.9 ps
-     - 45.9 ps
+     - 214.0 ps
+     - 232.9 ps
+     - 248.9 ps
+     - 34.9 ps
      - 782 sinks
    * - ``cfg_clk``
      - FF
-     - 159.7 ps
-     - 179.0 ps
-     - 203.1 ps
-     - 43.4 ps
+     - 136.8 ps
+     - 158.3 ps
+     - 177.8 ps
+     - 41.0 ps
      -
 
-The timing models carry the built tree as the clock tree path of ``clk``, rise edge: 228.2 to 297.7 ps at slow,
-179.5 to 240.9 ps at typical and 154.4 to 212.9 ps at fast (the hand-off models of signoff-clean-3 start 12). The clock slew reaches 61.7 ps at TT on 3 pins
-against the 60 ps that sign-off allows (open).
+The timing models carry the built tree as the clock tree path of ``clk``, rise edge: 208.9 to 280.7 ps at slow,
+166.0 to 231.5 ps at typical and 143.7 to 208.0 ps at fast (the hand-off models of release-1). The clock-pin
+slew is at most 26.5 ps at TT, against the 60 ps that sign-off allows (release-1).
 
 Port budgets
 ------------
@@ -266,8 +264,8 @@ Inputs are driven by a BUFx2_ASAP7_75t_R and outputs are loaded with 10 fF. The 
      -
 
 The bounds on the asynchronous inputs make the ports close within the cycle in which a reset pin falls.
-Between the top and the partition, flat timing over both levels meets with 165.6 ps of setup and 40.5 ps of hold
-or more (signoff-clean-3 start 12).
+Between the top and the partition, flat timing over both levels meets with 141.2 ps of setup and 44.7 ps of hold
+or more (release-1).
 
 AXI4-Lite master
 ----------------
@@ -312,7 +310,7 @@ Resets
 Scan
 ----
 
-.. list-table:: Chains of signoff-clean-3
+.. list-table:: Chains of release-1
    :header-rows: 1
    :widths: 14 18 16 52
 
@@ -322,11 +320,11 @@ Scan
      - scan_out
    * - 0, 1, 2
      - VDD
-     - 2,171 each
+     - 2,473 each
      - inverted
    * - 3
      - VDD
-     - 2,168
+     - 2,470
      - not inverted
    * - 4 to 7
      - VDD_MAC
@@ -345,8 +343,8 @@ Scan
   While ``scan_mode`` is 1 the clamps are held open and ``pwr_mac_req`` high, so the PMIC keeps VDD_MAC on.
 - Both reset synchronizers and the ``pwr_mac_ack`` synchronizer are not scanned.
 - ``scan_out`` has no defined value while ``scan_en`` is 0.
-- The shift simulation of both final netlists passed every chain end to end in 2,571 cycles at 10 ns
-  (signoff-clean-3 start 12).
+- The shift simulation of both final netlists passed every chain end to end in 2,873 cycles at 10 ns
+  (release-1).
 
 Hand-off views
 --------------
@@ -414,11 +412,11 @@ simulate the block flat, where ``u_mac`` takes the partition's netlist.
 - Each SDC is written at the slow corner, so the reference register of its port delays is the one nearest the
   mean arrival at SS. Sign-off picks that register again at each corner, so at TT and FF the hand-off SDC can
   differ from sign-off by a few picoseconds on the port paths.
-- In handoff-1, on the views of signoff-clean-3 start 12, the read-back in sta gave sign-off's setup and hold
-  figures exactly at SS in every mode (the top's func setup -60.9 ps on 613 endpoints, ``kabru_mac`` +119.0 ps),
-  and within 1.5 ps at TT and FF, but for two hold figures of the top at FF. The func hold slack reads +1.7 ps
-  against sign-off's +4.1 ps, and the scan_shift hold miss -6.4 ps on 10 endpoints against -5.2 ps on 8. No SDC
-  command gave a message and no endpoint was unconstrained.
+- In release-1 the read-back in sta gave sign-off's worst setup at SS and worst hold at FF: at the top -58.5 ps
+  setup on 131 endpoints in func and func_macoff and +10.1 ps hold, in ``kabru_mac`` +119.0 ps and +9.9 ps. The
+  other corners were not compared with sign-off's. The abstract of the top has all 35 bumps on M9 pins of their own net. No SDC command gave a message
+  and no endpoint was unconstrained (handoff-check). In handoff-1, on the views of signoff-clean-3, two hold
+  figures of the top at FF read up to 2.4 ps worse in sta than in sign-off.
 
 Known limitations
 -----------------
@@ -429,22 +427,19 @@ color and MAC updates since the last flush, a power fault can leave a MAC write'
 key does not recompute stored MACs, misaligned region bases are not reported, responses are in order so a slow
 MAC request holds the later ones, and the throughput figures hold on metadata hits.
 
-The implementation is open in these points (``signoff/pending``, signoff-clean-3 start 12).
+The implementation is open in these points (``signoff/pending``, release-1).
 
-- The top misses setup by 60.9 ps at SS on 613 endpoints in func and 600 in func_macoff, mostly the metadata
-  cache's row select and merge, and hold by 5.2 ps at FF in scan_shift on 8 endpoints (``cfg_awvalid`` to
-  ``cfg_awready``); flat timing over both levels finds the same setup misses and -4.4 ps of hold at FF in
-  scan_shift on 6 endpoints. The RTL changes since address the setup paths; the revised top is not yet signed
-  off (release-1: -98.1 ps on the extracted wires of its detailed route, -93.2 ps on 103 endpoints after the
-  ECO's first round, at nets rerouted round the congested pin edges of the metadata pair channels).
-- 5 pins exceed the 320 ps slew limit at SS, 20 at TT and 30 at FF.
-- The top's VSS drop is 1.613% against its 1.6% share. The sum over both levels meets the limit.
-- 3 clock pins reach 61.7 ps of slew at TT against 60 ps.
-- The abstract of signoff-clean-3 has no VSS pin under the three VSS bumps over the partition (BF3, BG2, BG4),
-  because pdngen gives the partition's grid no pins. The flow now makes those M9 straps VSS pins, which takes
-  effect at the top's next floorplan. Until then a chip router cannot land those bumps on the abstract.
+- The top misses setup by 58.5 ps at SS on 131 endpoints in func and func_macoff: the write strobe of the
+  metadata cache into the write data of all eight data macros, the response order's head entry into the SC
+  link's skid data, and the row select. Hold meets in every mode. Flat timing over both levels finds the same
+  setup misses, and the paths across the partition's edge meet with 141.2 ps of setup and 44.7 ps of hold or
+  more.
+- 8 pins exceed the 320 ps slew limit at SS, 7 at TT and 35 at FF (worst 528.5 ps at SS).
+- The top's route leaves one M6 short and one M2 spacing fault at the data macros' pin edges in the pair
+  channels, so its GDS is not clean for LVS.
+- The starting utilization is 54.8% by the plan's count, against 53% +/- 1.
 - The SRAMs are the kit's fakeram views, with one timing table for every corner, so the timing around them, and
   SRAM power and IR drop, are estimates.
 - The timing models list VDD, VSS and VDD_MAC as plain input pins without arcs, and give as area the sum of the
-  cells' Liberty areas (30,589 um\ :sup:`2` at the top in the hand-off models of signoff-clean-3 start 12), not
+  cells' Liberty areas (31,990.9 um\ :sup:`2` at the top in the hand-off models of release-1), not
   the outline.

@@ -8,7 +8,8 @@ MAC regions it checks or updates a 64-bit keyed SHA-256 MAC of the line. Colors 
 metadata tables and are cached in a 16 KB metadata cache inside the block.
 
 We build it in ASAP7 for 900 MHz (1111 ps) at the SS corner, 0.63 V and 100 C. It has 14 SRAM macros and about
-110,000 standard cells (110,567 in the final netlists of run signoff-clean-3), twice the planned 50,000 (see `Area and floorplan`_), and its MAC lanes sit on their own
+120,000 standard cells (120,740 in the final netlists of run release-1), more than twice the planned 50,000 (see
+`Area and floorplan`_), and its MAC lanes sit on their own
 switched supply, VDD_MAC. Everything seen at the ports and registers, the request outcomes and the ordering rules
 are in the kabru-mte interface note. This note gives the architecture as built, its sizes and budgets, and the
 reasons behind them.
@@ -537,9 +538,9 @@ whose outputs pass clamps.
   chains half the time and toggle the PMIC at the shift rate.
 
 Synthesis gives 5,388 flops in ``kabru_mac``, close to the 5,400 that we estimated for six lanes, and about 8,700
-at the top, where we had estimated 4,500. In the final netlists of run signoff-clean-3 the chains hold 5,580 flops
-in the partition and 8,681 at the top, so the four chains per domain are 1,395 and 2,168 to 2,171 flops long, or
-22 us per load at 100 MHz.
+at the top, where we had estimated 4,500. In the final netlists of run release-1 the chains hold 5,580 flops
+in the partition and 9,889 at the top, so the four chains per domain are 1,395 and 2,470 to 2,473 flops long, or
+25 us per load at 100 MHz.
 
 Area and floorplan
 ------------------
@@ -588,7 +589,9 @@ address flops (see `Cells by unit`_). The outline was derived again from the mea
 The utilization target is the standard-cell area of both levels plus the SRAM area, over the top's core area,
 measured by our own script at the floorplan before repair. The flow and sign-off count ``kabru_mac`` as a macro
 box of 10,353 um\ :sup:`2` at the top, so their figure is about 62%, and the partition's own figure is 54%.
-Neither is the target. Both figures are printed beside the target by the floorplan check.
+Neither is the target. Both figures are printed beside the target by the floorplan check. On the timing
+revision the target is missed: release-1 reads 54.8% at the floorplan, since the revision took the top from
+63,434 to 72,474 cells on the outline fixed at RTL freeze (the revision before it read 52.7%, signoff-clean-3).
 
 - ``kabru_mac`` is one block flush with the north edge of the core and 38.5 um in from its east edge, so that the
   memory-controller link registers keep a channel beside it and the bump columns over it lie wholly inside
@@ -793,10 +796,11 @@ and 0.525 mW to each 64x28, 15.3 mW in all. That comes on top of the kit's Liber
 2.42 mW on its clock pin at 900 MHz whether it is accessed or not, and 0.13 mW of leakage. SRAM power is so
 counted twice, 51.2 mW in all, which errs on the safe side for IR drop.
 
-With that power and the grid of run top-grid-2, estimated on the routed layout of signoff-clean-3 with its grid
-replaced, the drops of both levels added at 1.25 times the power come to 1.92% on VDD, 1.41% on VDD_MAC and
-1.95% on VSS, against the 3% limit. The partition's own figures are those of its sign-off (0.16% on VDD_MAC and
-0.15% on VSS at the workload's power). No top built with this grid has been signed off yet.
+With that power and the grid of run top-grid-2, sign-off of the routed top of run release-1 reads 1.542% on
+VDD, 0.956% on VDD_MAC and 1.416% on VSS, each within the top's 1.6% share, and ``kabru_mac`` 0.153% on VDD_MAC
+and 0.145% on VSS; both levels added at 1.25 times the power come to 1.93% on VDD, 1.39% on VDD_MAC and 1.95% on
+VSS, against the 3% limit (``make check-ir-budget``). The estimate of top-grid-2 on the layout of signoff-clean-3
+had given 1.92%, 1.41% and 1.95%.
 
 Clock tree
 ----------
@@ -841,9 +845,10 @@ Wire estimates and the ECO
   It then routes the changed nets, extracts its result and checks that again, up to two rounds. A finished
   round is kept with a key of its inputs, so that a later start goes on from it.
 - The route takes the wires off the nets of the faults left and of the nets whose wires end on a pin at a gcell
-  edge, and those nets come back round the congested pin edges of the metadata pair channels: in release-1 the
-  first round's session read +10.9 ps, and its routed result -93.2 ps on 103 endpoints, with 15 nets grown by
-  more than 5 fF, the worst doubled. The second round repairs on those wires.
+  edge, and those nets come back round the congested pin edges of the metadata pair channels. In release-1 the
+  two rounds' sessions read +10.9 and +10.3 ps, and their routed results -163.4 ps on 104 endpoints and -58.5 ps
+  on 131; in the first round 18 nets grew by more than 5 fF, the worst doubled, and in the second 2. The ECO
+  does not converge while those pin edges stay congested.
 
 Timing budgets
 --------------
