@@ -71,8 +71,9 @@ Open, each with its figure and cause in `signoff/pending`:
   across 168 um; 53 run from `u_response_order.head_entry` into the SC link's skid data; the rest from the row
   select. Each ECO round repairs to about +10 ps in its session, and its route takes up again nets at the data
   macros' facing pin edges, which come back with detours (first round -163.4 ps, second -58.5 ps). Proposed, not
-  tried: a write bus and select register for each macro pair, as the row select has, the head entry registered
-  beside the SC link, and every data macro upright so that each pair channel has one pin edge.
+  tried: a write bus and select register for each macro pair, as the row select has, and the head entry
+  registered beside the SC link. A floorplan with one pin edge a channel would halve each channel's width with
+  its pins on the fixed outline, so it adds no track a pin by itself.
 - Slew at the top: 8 pins at SS, 7 at TT and 35 at FF over 320 ps (worst 528.5 ps), on the same rerouted nets.
 - Routing and LVS at the top: one M6 short and one M2 spacing fault at the data macros' pin edges in the pair
   channels, where every route of the top has left its last faults.
@@ -81,6 +82,9 @@ Open, each with its figure and cause in `signoff/pending`:
 - Flat timing: the same setup miss inside the top; the paths across the partition's edge meet.
 - The lane clock gate and the `cfg_clk` gate are left to the placer; the plan places them by script near their
   loads.
+- Two loose ends in the flow, neither of which changes a result: the top's clock-tree hook sets the clock wire
+  layer twice, with comments that disagree on the layer (the second setting, M5, holds), and `make model` keeps
+  a fallback to a script that does not exist.
 - SRAM power is counted twice in the IR analysis: the kit's fakeram Liberty charges every macro 2.42 mW on its
   clock pin whether accessed or not, and `power.macro_mw` adds 3 mW times the access rate on top, as the
   specification's power section states. The drop meets its shares even so.
