@@ -213,8 +213,13 @@ signoff-clean-3 is closed. Clock-pin slew is 26.5 ps at TT against 60 ps (61.7 p
 the clock buffer for each SRAM, and the static drop, with the M8 grid over the partition and the SRAM power, is
 VDD 1.542% (10.8 mV at the tag macro ``g_way[2]``), VSS 1.416% and VDD_MAC 0.956% against the top's 1.6%
 share, so the two pending rows ``kabru_mte:clocks`` and ``kabru_mte:ir`` failed only because they were still
-listed; they are removed, and the routing and LVS faults are listed with their cause. The verdict with the
-changed list was not taken again. The drc group passed (3 of 3, 54 minutes). Sign-off's figures: 72,474 cells
+listed; they are removed, and the routing and LVS faults are listed with their cause. With the changed list,
+``signoff run --only routing,lvs,ir,clocks`` on the same build (commit 104f1bf, its own output folder) gave::
+
+    SIGNOFF PARTIAL kabru_mte (not signed off): 2 passed; open: routing, lvs; not run: ...
+
+with ir 3 of 3 and clocks 21 of 21 passed. The whole run with the changed list was not taken again, so the
+top's full verdict under it is expected as open on slack, electrical, routing and lvs, not measured. The drc group passed (3 of 3, 54 minutes). Sign-off's figures: 72,474 cells
 after synthesis, 10,762.6 um2 of cells at the top, 104.6 mW, 1.076 m of wire, 70,122 timed endpoints.
 
 Project checks on the final netlists and layout::

@@ -110,3 +110,5 @@ ci-26,kabru_mte,3_3_place_gp,,,,,,,,c79c5ff,.ci/run from a fresh clone with an e
 release-1,kabru_mte,5_4_eco,-163.37,-2993.51,8.81,,4,,,d8c9bf6,ECO round 1 again with one extra route of fault nets: session +10.88 setup and +10.05 hold; its two routes left 1 and 4 faults; after route -163.37 on 104 endpoints with 15/13/41 slew faults; 18 nets at the data macros' pin edges grew >5 fF
 release-1,kabru_mte,5_4_eco_2,-58.49,-3227.54,10.07,,5,,,d8c9bf6,ECO round 2: session +10.33 setup and +10.07 hold with 6 slew faults left; its routes left 3 and 5 faults; after route -58.49 on 131 endpoints (59 from r4_write to the data macros' write data; 53 from head_entry to the SC link) with 8/7/35 slew faults
 release-1,kabru_mte,signoff,-58.49,-3228,10.07,,2,10762.6,72474,d8c9bf6,SIGNOFF FAIL 22 passed; failed routing lvs (one M6 short and one M2 spacing fault at the pair channels) and ir clocks (stale pending rows: VDD 1.542% VSS 1.416% VDD_MAC 0.956%; clock slew 26.5 ps at TT); open slack electrical (8/7/35 slew pins); project checks pass but utilization (54.8%) and flat timing; handoff read back
+release-1,kabru_mte,signoff_pending,,,,,2,,,104f1bf,signoff run --only routing lvs ir clocks on release-1's top with the updated pending list: SIGNOFF PARTIAL 2 passed (ir and clocks); open routing and lvs under their new rows
+ci-27,kabru_mte,3_3_place_gp,,,,,,,,4b9d6da,.ci/run from a fresh clone with an empty HOME in 16.9 min: every step passed

@@ -50,8 +50,10 @@ the pending list. `make handoff` ran in it, and every view was read back once.
   with 27, at +119.0 ps setup and +9.9 ps hold.
 - `kabru_mte` is **not signed off**: `SIGNOFF FAIL kabru_mte (not signed off): 22 passed; failed: routing, ir,
   lvs, clocks; open: slack, electrical`. The ir and clocks groups failed only on two pending rows under which
-  nothing failed any more (the drop and the clock-pin slew meet their limits); those rows are removed, and the
-  verdict was not taken again with the changed list.
+  nothing failed any more (the drop and the clock-pin slew meet their limits); those rows are removed, the routing
+  and LVS faults are listed, and a run of those four groups on the same build with the changed list gives
+  `SIGNOFF PARTIAL kabru_mte (not signed off): 2 passed; open: routing, lvs`. The whole run was not taken again
+  with the changed list.
 - The project's checks on the final netlists and layout pass (verdict bound, clamps, pin order, scan shift,
   four-state reset, power cycle, SLVT share, IR budget of both levels, insertion delay and skew), and so do
   their selftests, except utilization and flat timing, listed below.
@@ -62,7 +64,7 @@ timing revision at the top; the bench with 12 runs, coverage and mutants on both
 check on the RTL with its selftests; `kabru_mac` to GDS and signed off, with its hand-off views; hold in every
 mode, the clock-pin slew and the static drop of the top; the UPF of both levels; the hand-off of both levels with
 every view read back once, the top's abstract with all 35 bumps on pins of their own net; the IR budget over
-both levels; `make ci` (last run ci-26).
+both levels; `make ci` (last run ci-27).
 
 Open, each with its figure and cause in `signoff/pending`:
 
