@@ -70,8 +70,8 @@ Open, each with its figure and cause in `signoff/pending`:
 
 - Setup at the top: -58.5 ps at SS on 131 endpoints. 59 start at `u_meta_cache.r4_write`, the one register that
   selects all 256 bits of the shared write bus, each bit of which drives the write data of all eight data macros
-  across 168 um; 53 run from `u_response_order.head_entry` into the SC link's skid data; the rest from the row
-  select. Each ECO round repairs to about +10 ps in its session, and its route takes up again nets at the data
+  across 168 um; 53 run from `u_response_order.head_entry` into the SC link's skid data, 12 from the row select and
+  7 from the response order's `head_stream`. Each ECO round repairs to about +10 ps in its session, and its route takes up again nets at the data
   macros' facing pin edges, which come back with detours (first round -163.4 ps, second -58.5 ps). Proposed, not
   tried: a write bus and select register for each macro pair, as the row select has, and the head entry
   registered beside the SC link. A floorplan with one pin edge a channel would halve each channel's width with
