@@ -122,6 +122,7 @@ module kabru_meta_cache
   slot_t                         r4;
   logic [2:0]                    r4_macro;
   logic                          r4_write;
+  logic                          r4_write_next;
   logic                          r4_result;
   // verilator lint_off UNUSEDSIGNAL
   result_t                       r4_res;      // only the MAC is compared in cycle 4
@@ -517,7 +518,7 @@ module kabru_meta_cache
 
   // FILL AND WRITE-BACK ACCESS
   // Cycle 4 writes cannot wait, so a write-back read of the same macro waits a cycle, and a fill beat waits
-  // for any cycle 4 write because both share one write bus. A write-back takes its data through the row
+  // for any cycle 4 write because both use the write buses. A write-back takes its data through the row
   // select of cycle 3, so results stay out of the pipeline from its first read to its last beat.
   always_comb begin
     fsm_macro      = {wb_way, 1'b0};
@@ -546,16 +547,30 @@ module kabru_meta_cache
   assign wb_active     = (state == WB_READ) | (state == WB_BEAT0) | (state == WB_READ1) | (state == WB_BEAT1);
 
   // DATA MACRO PORTS
-  logic [255:0]                  write_bus;
+  // Each macro pair has a write bus of its own, selected by its own copy of r4_write, so that no select
+  // or write data bit crosses the die to all eight macros (release-1). Synthesis would merge the equal
+  // copies into one register, so each is kept.
+  logic [3:0]                    write_select;
+  logic [255:0]                  write_bus [4];
 
-  assign write_bus = r4_write ? bypass_row : fill_data;
+  for (genvar p = 0; p < 4; p++) begin : g_pair_write
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (rst)
+        write_select[p] <= 1'b0;
+      else
+        write_select[p] <= r4_write_next;
+    end
+
+    assign write_bus[p] = write_select[p] ? bypass_row : fill_data;
+  end
 
   always_comb begin
     for (int m = 0; m < 8; m++) begin
       data_ce[m]    = 1'b0;
       data_we[m]    = 1'b0;
       data_addr[m]  = r4.set;
-      data_wdata[m] = write_bus;
+      data_wdata[m] = write_bus[m / 2];
       if (r4_write & (r4_macro == 3'(m))) begin
         data_ce[m] = 1'b1;
         data_we[m] = 1'b1;
@@ -672,20 +687,29 @@ module kabru_meta_cache
   end
 
   // PIPELINE ADVANCE
+  assign r4_write_next = r3_update & ~(mac_abort & r3_result);
+
   always_ff @(posedge clk) begin
     if (rst) begin
       r2_valid   <= 1'b0;
       r2_tags_ok <= 1'b0;
       r3_valid   <= 1'b0;
       r4_valid_q <= 1'b0;
-      r4_write   <= 1'b0;
     end else begin
       r2_valid   <= r2_next_valid;
       r2_tags_ok <= r2_next_valid & tag_lookup_read;
       r3_valid   <= (r2_adv | inject) & ~(mac_abort & ~r2_adv);
       r4_valid_q <= r3_valid & ~(mac_abort & r3_result);
-      r4_write   <= r3_update & ~(mac_abort & r3_result);
     end
+  end
+
+  // Kept apart from the write selects of the pairs, which synthesis would otherwise merge with it.
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (rst)
+      r4_write <= 1'b0;
+    else
+      r4_write <= r4_write_next;
   end
 
   always_ff @(posedge clk) begin
