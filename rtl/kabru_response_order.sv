@@ -144,6 +144,8 @@ module kabru_response_order
   logic                                 okay;
   logic                                 two_beats;
   logic                                 from_rows;
+  logic [1:0]                           head_status;
+  logic                                 head_read;
   logic [255:0]                         single;
 
   assign head_valid  = (record_count != '0);
@@ -154,7 +156,13 @@ module kabru_response_order
   assign okay        = from_buffer | (st_status[entry] == RSP_OKAY);
   assign two_beats   = from_buffer | (st_opcode[entry] == OP_READ);
   assign from_rows   = two_beats & okay;
-  assign single      = (okay & (st_opcode[entry] == OP_TAG_READ)) ? {240'b0, st_strb[entry][15:0]} : '0;
+
+  // A response that is not read from the rows always belongs to the record head, because a buffered read
+  // is read from the rows. Its payload is therefore selected by the head entry alone, ahead of the queue
+  // choice and of the decision to push (release-1).
+  assign head_status = st_status[head_entry];
+  assign head_read   = (st_opcode[head_entry] == OP_READ);
+  assign single      = ((head_status == RSP_OKAY) & (st_opcode[head_entry] == OP_TAG_READ)) ? {240'b0, st_strb[head_entry][15:0]} : '0;
 
   always_comb begin
     ready = st_verdict[entry];
@@ -188,7 +196,7 @@ module kabru_response_order
     rsp_push      = 1'b0;
     rsp_data      = '0;
     rsp_last      = 1'b1;
-    rsp_status    = (state != IDLE) ? held_status : (okay ? RSP_OKAY : st_status[entry]);
+    rsp_status    = held_status;
     rsp_req       = 1'b0;
     rsp_macro     = 1'b0;
     rsp_row       = entry;
@@ -197,6 +205,9 @@ module kabru_response_order
     first_push    = 1'b0;
     case (state)
       IDLE: begin
+        rsp_data   = single;
+        rsp_last   = ~head_read;
+        rsp_status = head_status;
         if (stream_push) begin
           rsp_push   = 1'b1;
           rsp_data   = stream_data;
@@ -207,8 +218,6 @@ module kabru_response_order
           rsp_req = 1'b1;
         end else if (start & rsp_space) begin
           rsp_push   = 1'b1;
-          rsp_data   = single;
-          rsp_last   = ~two_beats;
           finish     = ~two_beats;
           first_push = 1'b1;
         end

@@ -254,7 +254,10 @@ module kabru_sc_link
         sc_rsp_status <= rsp_status;
       end
     end
-    if (rsp_push & (skid_valid | ~head_free)) begin
+    // The skid register takes the response path in every cycle that it is empty and the pin register is
+    // held, pushed or not, so that its enables wait for no response decision (release-1). A push comes
+    // only while the skid is empty, and its contents count only once skid_valid is set.
+    if (~skid_valid & ~head_free) begin
       skid_data   <= rsp_data;
       skid_last   <= rsp_last;
       skid_status <= rsp_status;
