@@ -323,9 +323,7 @@ release-mac release-top: release-%:
 # ==============================================================================
 .PHONY: model bench lock ci
 model:
-	@if [ -f model/murphi/Makefile ]; then $(MAKE) -C model/murphi; \
-	elif [ -x scripts/run_murphi.sh ]; then scripts/run_murphi.sh; \
-	else echo "model: no Murphi model to run"; exit 1; fi
+	$(MAKE) -C model/murphi
 
 lock:
 	$(SIGNOFF) lock

@@ -1,6 +1,6 @@
 # CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 and above, which have
-# about 20, and the builder chooses its levels from this estimate.
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4 to M7, which have 12
+# to 20, and the builder chooses its levels from this estimate.
 set_wire_rc -clock -layer M5
 
 # SRAM CLOCK PINS
@@ -20,11 +20,6 @@ foreach inst [$block getInsts] {
   $iterm disconnect
 }
 puts "SRAM clock pins held out of the tree: [llength $::kabru_sram_clocks]"
-
-# CLOCK WIRES
-# The platform estimates clock wires at 51 ohm/um. The tree is routed on M5 and
-# above, which has about 19.
-set_wire_rc -clock -layer M5
 
 # PARTITION CLOCK GATE
 # The lane clock gate feeds kabru_mac's clock pin, behind which lies the partition's own tree. Its
