@@ -237,7 +237,9 @@ The cache has 64 sets of 4 ways of 64-byte lines, 16 KB in all. The set is ``met
 - The cache is write-back, and one miss is handled at a time. Once cycles 2 and 3 hold no lookup, the victim is
   chosen. A dirty victim is read out and written back, and then the fill is issued, so a fill never overtakes
   the write-back of its line.
-- A fill beat is written only in a cycle without a cycle-3 row write, because both use one write bus. Lane
+- A fill beat is written only in a cycle without a cycle-3 row write, because both use the same write data.
+  The write bus (the bypass row or the fill data) is chosen by four copies of the row-write register, each for
+  a quarter of its bits, so no select drives all 256 bits. Lane
   results are held back from the first row read of a write-back to its last beat, because the write-back takes
   its data through the row select of cycle 2. While a miss waits, results still enter the row stage, so a
   commit can unpin the way that the miss waits for.
@@ -604,7 +606,9 @@ revision the target is missed: release-1 reads 54.8% at the floorplan, since the
   system-cache link and a 16 um one on the east edge. With four macros of 33.25 um across the 207.8 um core, each
   pair channel comes out at 17.4 um, above the 12 um minimum.
 - The rows are 8 um apart. The merged read row and the write bus of the metadata cache join all eight macros,
-  so 2 x 256 bits run between the two pair channels of each row, and over a macro only M6 is free for them. With
+  so 2 x 256 bits run between the two pair channels of each row, and over a macro only M6 is free for them.
+  A write bus for each pair would add another 256 bits there, since the bypass row and the fill data would
+  then reach all four pair channels, and it overflowed global routing (top-route-11). With
   abutting rows the lower row overflowed in global routing, so the channel between the rows takes that traffic.
   The row select is registered, one bit for each macro, and the rows are merged by pair inside each pair's
   channel first.
@@ -621,9 +625,9 @@ revision the target is missed: release-1 reads 54.8% at the floorplan, since the
 Cells by unit
 ~~~~~~~~~~~~~
 
-The flow's synthesis gives 37,213 cells for ``kabru_mac`` and 72,489 for the top after the changes F1 to F3 and T1
-of the design review (63,434 before F1 to F3, 67,817 before T1), against planned sizes of 38,000 and 64,000. The top's count by unit comes
-from ``scripts/unit_cells.py`` (run unit-cells-1), which synthesizes each unit on its own with LVT cells. Logic is not shared across
+The flow's synthesis gives 37,213 cells for ``kabru_mac`` and 74,862 for the top after the changes F1 to F3, T1 and
+T2 of the design review (63,434 before F1 to F3, 67,817 before T1, 72,489 before T2), against planned sizes of
+38,000 and 64,000. The top's count by unit comes from ``scripts/unit_cells.py`` (run unit-cells-2), which synthesizes each unit on its own with LVT cells. Logic is not shared across
 a unit's ports there, so the units add up to a little more than their parent, and the flow's multi-threshold
 mapping for delay gives about 25% more cells in all. The partition's count is the flow's own, which keeps its
 hierarchy.
@@ -636,7 +640,7 @@ hierarchy.
      - cells
      - what the size comes from
    * - ``kabru_sc_link``
-     - 5,084
+     - 5,089
      - the request pin registers (256 data bits, 32 strobes, address and tag), the second-beat hold registers,
        the request queue of four, and the response register with its skid register (2 x 256 bits)
    * - ``kabru_region_map``
@@ -646,10 +650,11 @@ hierarchy.
      - 817
      - 16 line-address compares of 34 bits
    * - ``kabru_meta_cache``
-     - 16,153
+     - 17,694
      - valid, dirty and pseudo-LRU flops for 256 lines, the slot registers of cycles 1 to 3, the retry queue of
        four slots, the bypass row, the merge of eight 256-bit macro rows and the bypass row, the 16-bit and
-       64-bit field selects of each macro row (about 1,600 cells), the updated row, and the write bus
+       64-bit field selects of each macro row (about 1,600 cells), the updated row, and the write bus and its
+       select for each macro pair (about 1,500 cells)
    * - ``kabru_tag_check``
      - 748
      - the compare of four granules and the registered verdict
@@ -665,13 +670,14 @@ hierarchy.
      - 5,098
      - the 256-bit lane input register, the chaining input (key and line address), and the queue of passes
    * - ``kabru_response_order``
-     - 3,123
-     - 32 response records, the queue of buffered reads and the response data select
+     - 3,709
+     - 32 response records, the queue of buffered reads, the response data select and the record head's
+       one-beat payload
    * - ``kabru_fault_syndrome``
      - 205
      - the first-fault registers
    * - ``kabru_core``, in all
-     - 52,799
+     - 54,384
      - the units above but ``kabru_fault_syndrome``, which sits beside the core in ``kabru_mte``, with the
        working key (256 flops and its compare), the reorder stage of eight verdicts, the verdict stage, the
        tag-check results kept by entry and the disposition logic
@@ -990,4 +996,7 @@ review or a failing test. The outline stays as it is. Only a change that is aske
 patch in ``eco/`` on the frozen database, with its own sign-off configuration. The changes made after the freeze
 are F1 to F3 of the design review (the verdict bound, the working key and the registered row select of the
 metadata cache) and T1, the timing revision that followed the detailed route of the closure RTL (the verdict
-stage, registered queue heads, the line-data write select and the metadata field select).
+stage, registered queue heads, the line-data write select and the metadata field select), and T2, which followed
+release 1.0 (four copies of the metadata write select, one for each quarter of the write bus, the SC response
+path's pin and skid registers loaded without waiting for the push decision, and its one-beat payload taken from
+the record head). T2 changes no cycle at any port.

@@ -518,7 +518,7 @@ module kabru_meta_cache
 
   // FILL AND WRITE-BACK ACCESS
   // Cycle 4 writes cannot wait, so a write-back read of the same macro waits a cycle, and a fill beat waits
-  // for any cycle 4 write because both use the write buses. A write-back takes its data through the row
+  // for any cycle 4 write because both use the write bus. A write-back takes its data through the row
   // select of cycle 3, so results stay out of the pipeline from its first read to its last beat.
   always_comb begin
     fsm_macro      = {wb_way, 1'b0};
@@ -547,22 +547,23 @@ module kabru_meta_cache
   assign wb_active     = (state == WB_READ) | (state == WB_BEAT0) | (state == WB_READ1) | (state == WB_BEAT1);
 
   // DATA MACRO PORTS
-  // Each macro pair has a write bus of its own, selected by its own copy of r4_write, so that no select
-  // or write data bit crosses the die to all eight macros (release-1). Synthesis would merge the equal
-  // copies into one register, so each is kept.
+  // The one write bus is selected by four copies of r4_write, each for a quarter of its bits, so that no
+  // select drives all 256 muxes (release-1). A bus for each macro pair would carry the bypass row and the
+  // fill data into all four pair channels, which overflowed global routing (top-route-11). Synthesis would
+  // merge the equal copies into one register, so each is kept.
   logic [3:0]                    write_select;
-  logic [255:0]                  write_bus [4];
+  logic [255:0]                  write_bus;
 
-  for (genvar p = 0; p < 4; p++) begin : g_pair_write
+  for (genvar q = 0; q < 4; q++) begin : g_write_select
     (* keep *)
     always_ff @(posedge clk) begin
       if (rst)
-        write_select[p] <= 1'b0;
+        write_select[q] <= 1'b0;
       else
-        write_select[p] <= r4_write_next;
+        write_select[q] <= r4_write_next;
     end
 
-    assign write_bus[p] = write_select[p] ? bypass_row : fill_data;
+    assign write_bus[q*64 +: 64] = write_select[q] ? bypass_row[q*64 +: 64] : fill_data[q*64 +: 64];
   end
 
   always_comb begin
@@ -570,7 +571,7 @@ module kabru_meta_cache
       data_ce[m]    = 1'b0;
       data_we[m]    = 1'b0;
       data_addr[m]  = r4.set;
-      data_wdata[m] = write_bus[m / 2];
+      data_wdata[m] = write_bus;
       if (r4_write & (r4_macro == 3'(m))) begin
         data_ce[m] = 1'b1;
         data_we[m] = 1'b1;
@@ -703,7 +704,7 @@ module kabru_meta_cache
     end
   end
 
-  // Kept apart from the write selects of the pairs, which synthesis would otherwise merge with it.
+  // Kept apart from the write selects of the bus quarters, which synthesis would otherwise merge with it.
   (* keep *)
   always_ff @(posedge clk) begin
     if (rst)

@@ -242,21 +242,22 @@ module kabru_sc_link
     end
   end
 
+  // The pin register takes the response path in every cycle that it is free, pushed or not, so that its
+  // enables wait for no response decision. Its payload counts only while sc_rsp_valid is high.
   always_ff @(posedge clk) begin
     if (head_free) begin
       if (skid_valid) begin
         sc_rsp_data   <= skid_data;
         sc_rsp_last   <= skid_last;
         sc_rsp_status <= skid_status;
-      end else if (rsp_push) begin
+      end else begin
         sc_rsp_data   <= rsp_data;
         sc_rsp_last   <= rsp_last;
         sc_rsp_status <= rsp_status;
       end
     end
-    // The skid register takes the response path in every cycle that it is empty and the pin register is
-    // held, pushed or not, so that its enables wait for no response decision (release-1). A push comes
-    // only while the skid is empty, and its contents count only once skid_valid is set.
+    // The skid register likewise loads in every cycle that it is empty and the pin register is held. A
+    // push comes only while the skid is empty, and its contents count only once skid_valid is set.
     if (~skid_valid & ~head_free) begin
       skid_data   <= rsp_data;
       skid_last   <= rsp_last;
