@@ -8,7 +8,9 @@ that followed. M1 to M5 are counterexamples of the Murphi models that changed th
 during implementation. F1 to F4 come from a review of the first full sign-off pass. The changes for F1 to F3 were
 reviewed again by a reviewer who had only the requirements, the specification and the change, and C1 to C11 are
 that review's findings. T1 is the timing revision that followed the detailed route of the closure RTL, and its
-change was reviewed in the same way, which gave D1 to D6. The fixes are written into the kabru-mte specification and the
+change was reviewed in the same way, which gave D1 to D6. T2 is the timing revision that followed release 1.0,
+and the same kind of review of its first form gave E1 and E2. Its revised form, with one write bus, was not
+reviewed again, and rests on the proofs and runs in its row. The fixes are written into the kabru-mte specification and the
 kabru-mte interface note. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -462,6 +464,34 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
        input bus only with its valid, while the partition registers it in every cycle
      - low
      - both texts corrected
+     - none needed
+   * - T2
+     - release 1.0's top missed setup by 58.5 ps on 131 endpoints: 59 from ``r4_write``, which selected all 256
+       bits of the metadata write bus through seven buffer stages, each bit then driving all eight data macros;
+       53 from the record head entry through the push decision into the load enable of the SC link's skid data
+       (run release-1)
+     - high
+     - first a write bus and select for each macro pair, which overflowed global route (top-route-11) because
+       the bypass row and the fill data then crossed the rows to all four pair channels; then one write bus
+       with four select copies, each for a quarter of its bits. The skid register loads in every cycle in which
+       it is empty and the pin register is held, and the one-beat payload is taken from the record head's entry
+     - the bench, ``make check-verdict-bound``, coverage and mutants (no new survivor), a k-induction proof that
+       every select copy equals ``r4_write`` and every macro's write data equals the shared bus, a k-induction
+       proof of the old and new response path side by side (run rtl-timing-2), and the top's route
+   * - E1
+     - the SC link's pin register still loaded on the push decision, so the 7 endpoints from ``head_stream`` and
+       the paths into ``sc_rsp_data[15:0]`` (-41.8 and -39.6 ps in release-1) kept the whole start, ready and
+       push logic ahead of 259 load enables
+     - medium
+     - the pin register takes the response path in every cycle in which it is free. The interface gives a
+       payload no value while its valid is low, so no transfer changes
+     - the bench, coverage and mutants, and the side-by-side proof with the payload compared while
+       ``sc_rsp_valid`` is high
+   * - E2
+     - the specification still said that a fill and a row write share one write bus, and that the write bus
+       joins all eight macros, after the first form of T2
+     - low
+     - both texts describe the revised T2, and the floorplan section says why a bus for each pair was dropped
      - none needed
 
 The resolution of the second review answered its cases 1 and 2. The other three are answered here.

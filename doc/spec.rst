@@ -625,9 +625,10 @@ revision the target is missed: release-1 reads 54.8% at the floorplan, since the
 Cells by unit
 ~~~~~~~~~~~~~
 
-The flow's synthesis gives 37,213 cells for ``kabru_mac`` and 74,862 for the top after the changes F1 to F3, T1 and
+The flow's synthesis gives 37,213 cells for ``kabru_mac`` and 72,961 for the top after the changes F1 to F3, T1 and
 T2 of the design review (63,434 before F1 to F3, 67,817 before T1, 72,489 before T2), against planned sizes of
-38,000 and 64,000. The top's count by unit comes from ``scripts/unit_cells.py`` (run unit-cells-2), which synthesizes each unit on its own with LVT cells. Logic is not shared across
+38,000 and 64,000. The top's count by unit comes from ``scripts/unit_cells.py`` (run unit-cells-2), which
+synthesizes each unit on its own with LVT cells. Logic is not shared across
 a unit's ports there, so the units add up to a little more than their parent, and the flow's multi-threshold
 mapping for delay gives about 25% more cells in all. The partition's count is the flow's own, which keeps its
 hierarchy.
@@ -640,7 +641,7 @@ hierarchy.
      - cells
      - what the size comes from
    * - ``kabru_sc_link``
-     - 5,089
+     - 5,083
      - the request pin registers (256 data bits, 32 strobes, address and tag), the second-beat hold registers,
        the request queue of four, and the response register with its skid register (2 x 256 bits)
    * - ``kabru_region_map``
@@ -650,11 +651,11 @@ hierarchy.
      - 817
      - 16 line-address compares of 34 bits
    * - ``kabru_meta_cache``
-     - 17,694
+     - 16,402
      - valid, dirty and pseudo-LRU flops for 256 lines, the slot registers of cycles 1 to 3, the retry queue of
        four slots, the bypass row, the merge of eight 256-bit macro rows and the bypass row, the 16-bit and
-       64-bit field selects of each macro row (about 1,600 cells), the updated row, and the write bus and its
-       select for each macro pair (about 1,500 cells)
+       64-bit field selects of each macro row (about 1,600 cells), the updated row, and the write bus with a
+       select register for each quarter of it
    * - ``kabru_tag_check``
      - 748
      - the compare of four granules and the registered verdict
@@ -677,7 +678,7 @@ hierarchy.
      - 205
      - the first-fault registers
    * - ``kabru_core``, in all
-     - 54,384
+     - 52,330
      - the units above but ``kabru_fault_syndrome``, which sits beside the core in ``kabru_mte``, with the
        working key (256 flops and its compare), the reorder stage of eight verdicts, the verdict stage, the
        tag-check results kept by entry and the disposition logic

@@ -112,3 +112,5 @@ release-1,kabru_mte,5_4_eco_2,-58.49,-3227.54,10.07,,5,,,d8c9bf6,ECO round 2: se
 release-1,kabru_mte,signoff,-58.49,-3228,10.07,,2,10762.6,72474,d8c9bf6,SIGNOFF FAIL 22 passed; failed routing lvs (one M6 short and one M2 spacing fault at the pair channels) and ir clocks (stale pending rows: VDD 1.542% VSS 1.416% VDD_MAC 0.956%; clock slew 26.5 ps at TT); open slack electrical (8/7/35 slew pins); project checks pass but utilization (54.8%) and flat timing; handoff read back
 release-1,kabru_mte,signoff_pending,,,,,2,,,104f1bf,signoff run --only routing lvs ir clocks on release-1's top with the updated pending list: SIGNOFF PARTIAL 2 passed (ir and clocks); open routing and lvs under their new rows
 ci-27,kabru_mte,3_3_place_gp,,,,,,,,4b9d6da,.ci/run from a fresh clone with an empty HOME in 16.9 min: every step passed
+top-route-11,kabru_mte,4_1_cts,0.50,,10.00,,,37040,74862,f8b0765,T2 with a write bus for each macro pair and the clock gates placed by script: synthesis 74862 cells; placement +9.1; the tree's repair from -65.5 on 539 endpoints to +0.5 setup and +10.0 hold
+top-route-11,kabru_mte,5_1_grt,,,,643,,,,f8b0765,stopped after 40 extra iterations of global route: 2696 overflowed gcells after 5 and 643 after 40 (release-1 520 and 0 after 32); all horizontal over the data macros and pair channels at x 110-150 um; 512 nets across the rows where 256 were
