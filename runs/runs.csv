@@ -114,3 +114,4 @@ release-1,kabru_mte,signoff_pending,,,,,2,,,104f1bf,signoff run --only routing l
 ci-27,kabru_mte,3_3_place_gp,,,,,,,,4b9d6da,.ci/run from a fresh clone with an empty HOME in 16.9 min: every step passed
 top-route-11,kabru_mte,4_1_cts,0.50,,10.00,,,37040,74862,f8b0765,T2 with a write bus for each macro pair and the clock gates placed by script: synthesis 74862 cells; placement +9.1; the tree's repair from -65.5 on 539 endpoints to +0.5 setup and +10.0 hold
 top-route-11,kabru_mte,5_1_grt,,,,643,,,,f8b0765,stopped after 40 extra iterations of global route: 2696 overflowed gcells after 5 and 643 after 40 (release-1 520 and 0 after 32); all horizontal over the data macros and pair channels at x 110-150 um; 512 nets across the rows where 256 were
+ci-28,kabru_mte,3_3_place_gp,,,,,,,,a7930d1,.ci/run from a fresh clone with an empty HOME in 19.5 min beside top-route-12's placement: every step passed
