@@ -9,7 +9,7 @@ from pathlib import Path
 import odb
 
 UTILIZATION_TARGET = 53.0
-UTILIZATION_TOLERANCE = 3.0      # points either way, at the floorplan before repair
+UTILIZATION_TOLERANCE = 1.0      # points either way, at the floorplan before repair
 PAIR_CHANNEL_MIN = 12.0          # between the pin edges of a metadata pair
 EDGE_GAP_MIN = 14.0              # a macro closer to the core edge must be flush with it
 FLUSH = 0.27                     # one row: closer than this counts as flush
@@ -68,12 +68,18 @@ def std_cell_area(block, skip_physical=True):
     return area
 
 
+def load_either(path, lefs):
+    if Path(path).suffix == ".def":
+        return load(None, path, lefs)
+    return load(path, None, [])
+
+
 def macros(block):
     return [inst for inst in block.getInsts() if inst.getMaster().isBlock()]
 
 
 # UTILIZATION
-def check_utilization(block, partition, settings):
+def check_utilization(block, partition, pending):
     core = box_um(block, block.getCoreArea())
     core_area = (core[2] - core[0]) * (core[3] - core[1])
     srams = [inst for inst in macros(block) if inst.getMaster().getName().startswith("fakeram")]
@@ -86,9 +92,28 @@ def check_utilization(block, partition, settings):
     tools = 100.0 * (top_cells + sram_area + box_area) / core_area
     print(f"     core {core_area:.0f} um2, cells top {top_cells:.0f} + kabru_mac {lane_cells:.0f} um2, "
           f"SRAM {sram_area:.0f} um2, kabru_mac box {box_area:.0f} um2")
-    report("utilization", abs(plan - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE,
-           f"{plan:.1f}% by the plan's count (target {UTILIZATION_TARGET:g} +/- {UTILIZATION_TOLERANCE:g}), "
-           f"{tools:.1f}% as the tools count it with kabru_mac as a box")
+    figures = (f"{plan:.1f}% by the plan's count (target {UTILIZATION_TARGET:g} +/- {UTILIZATION_TOLERANCE:g}), "
+               f"{tools:.1f}% as the tools count it with kabru_mac as a box")
+    if abs(plan - UTILIZATION_TARGET) <= UTILIZATION_TOLERANCE:
+        report("utilization", True, figures)
+        return
+
+    # A miss passes only while the pending row opens with this figure.
+    listed = [text for key, text in pending
+              if key == "utilization" and re.match(rf"{plan:.1f}%", text)]
+    if listed:
+        print(f"LISTED utilization: {figures}; the pending row gives the figure")
+    else:
+        report("utilization", False, f"{figures}; no pending row utilization with {plan:.1f}%")
+
+
+def read_pending(path):
+    rows = []
+    for line in Path(path).read_text().splitlines():
+        if line.strip() and not line.startswith("#"):
+            key, _, text = line.partition(" ")
+            rows.append((key, text.strip()))
+    return rows
 
 
 # MACROS
@@ -309,10 +334,11 @@ def main():
     parser.add_argument("--odb", type=Path)
     parser.add_argument("--def", dest="def_file", type=Path)
     parser.add_argument("--lef", type=Path, action="append", default=[])
-    parser.add_argument("--floorplan-odb", type=Path, help="the top before repair, for utilization")
-    parser.add_argument("--partition-odb", type=Path, help="kabru_mac before repair, for utilization")
+    parser.add_argument("--floorplan-odb", type=Path, help="the top before repair, for utilization (an odb, or a DEF with --lef)")
+    parser.add_argument("--partition-odb", type=Path, help="kabru_mac before repair, for utilization (an odb, or a DEF with --lef)")
     parser.add_argument("--config", type=Path, required=True)
     parser.add_argument("--limits", type=Path, default=Path("signoff/kabru_mte.limits.toml"))
+    parser.add_argument("--pending", type=Path, default=Path("signoff/pending"))
     parser.add_argument("--bumps", type=Path)
     parser.add_argument("--chains", type=Path)
     parser.add_argument("--checks", default="utilization,macros,keepouts,pins,layers,chains")
@@ -322,7 +348,7 @@ def main():
 
     needed = [args.config, args.limits, args.odb or args.def_file]
     needed += args.lef
-    needed += [args.floorplan_odb or args.odb, args.partition_odb] if "utilization" in checks else []
+    needed += [args.floorplan_odb or args.odb, args.partition_odb, args.pending] if "utilization" in checks else []
     needed += [args.bumps] if "macros" in checks else []
     needed += [args.chains] if "chains" in checks else []
     missing = [str(path) for path in needed if path is None or not Path(path).is_file()]
@@ -337,9 +363,9 @@ def main():
              for r in csv.DictReader(open(args.bumps))] if args.bumps else []
 
     if "utilization" in checks:
-        _, before = load(args.floorplan_odb or args.odb, None, [])
-        _, partition = load(args.partition_odb, None, [])
-        check_utilization(before, partition, settings)
+        _, before = load_either(args.floorplan_odb or args.odb, args.lef)
+        _, partition = load_either(args.partition_odb, args.lef)
+        check_utilization(before, partition, read_pending(args.pending))
     if "macros" in checks:
         check_macros(block, settings, bumps)
     if "keepouts" in checks:

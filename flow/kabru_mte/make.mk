@@ -213,6 +213,17 @@ FLOORPLAN_CASE_ARGS := --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_2012
 	--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
 	--lef $(FLOORPLAN_CASE)/kabru_mac_box.lef --config $(TOP_CONFIG) --bumps $(FLOORPLAN_CASE)/bumps.csv --checks macros
 
+# The utilization band is 1 point, and a figure outside it passes only while a pending row opens with
+# that figure: the sparse floorplan passes against a row of its own figure and fails against another
+# figure or no row.
+PENDING_CASE := tests/cases/utilization_pending
+SPARSE_CASE  := tests/cases/utilization_sparse_floorplan
+PENDING_CASE_ARGS := --def $(SPARSE_CASE)/kabru_mte.def --floorplan-odb $(SPARSE_CASE)/kabru_mte.def \
+	--partition-odb $(SPARSE_CASE)/kabru_mac.def --lef $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	--lef $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_R_1x_220121a.lef \
+	--lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x256.lef --lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_64x28.lef \
+	--config $(TOP_CONFIG) --checks utilization
+
 .PHONY: check-floorplan-selftest
 check-floorplan-selftest:
 	mkdir -p $(BUILD_DIR)
@@ -220,6 +231,14 @@ check-floorplan-selftest:
 	! openroad -no_init -exit -python scripts/check_floorplan.py --def $(FLOORPLAN_CASE)/flipped.def $(FLOORPLAN_CASE_ARGS) \
 		> $(BUILD_DIR)/floorplan_selftest.log 2>&1
 	grep -q "FAIL macros/orientation" $(BUILD_DIR)/floorplan_selftest.log
+	openroad -no_init -exit -python scripts/check_floorplan.py $(PENDING_CASE_ARGS) --pending $(PENDING_CASE)/listed \
+		> $(BUILD_DIR)/floorplan_pending_listed.log 2>&1
+	grep -q "^LISTED utilization: 28.4%" $(BUILD_DIR)/floorplan_pending_listed.log
+	for row in other_figure unlisted; do \
+		! openroad -no_init -exit -python scripts/check_floorplan.py $(PENDING_CASE_ARGS) --pending $(PENDING_CASE)/$$row \
+			> $(BUILD_DIR)/floorplan_pending_$$row.log 2>&1 || exit 1; \
+		grep -q "^FAIL utilization: 28.4%" $(BUILD_DIR)/floorplan_pending_$$row.log || exit 1; \
+	done
 
 # ==============================================================================
 # CI
