@@ -115,3 +115,5 @@ ci-27,kabru_mte,3_3_place_gp,,,,,,,,4b9d6da,.ci/run from a fresh clone with an e
 top-route-11,kabru_mte,4_1_cts,0.50,,10.00,,,37040,74862,f8b0765,T2 with a write bus for each macro pair and the clock gates placed by script: synthesis 74862 cells; placement +9.1; the tree's repair from -65.5 on 539 endpoints to +0.5 setup and +10.0 hold
 top-route-11,kabru_mte,5_1_grt,,,,643,,,,f8b0765,stopped after 40 extra iterations of global route: 2696 overflowed gcells after 5 and 643 after 40 (release-1 520 and 0 after 32); all horizontal over the data macros and pair channels at x 110-150 um; 512 nets across the rows where 256 were
 ci-28,kabru_mte,3_3_place_gp,,,,,,,,a7930d1,.ci/run from a fresh clone with an empty HOME in 19.5 min beside top-route-12's placement: every step passed
+top-route-12,kabru_mte,4_1_cts,-17.70,,,,,,72961,e96aaa5,revised T2 with the clock gates placed by script: the tree's repair ended at -17.7 on a path into sc_req_ready; mean clk register arrival 338.3 ps (release-1 283.6) with 22 delay buffers and a cfg_clk branch of three levels
+top-route-12,kabru_mte,4_1_cts,,,,,,,72961,0ce458b,second start with the gates left to the placer: placement +21.15; the same tree (338.3 ps mean arrival; 22 delay buffers); the repair started at -186.7 on 752 endpoints and ended with the session

@@ -33,7 +33,7 @@ $(TOP_STAMPS)/floorplan.hash: FORCE $(TOP_VIEWS_DONE)
 		$(call config_section,$(TOP_CONFIG),FLOORPLAN))
 
 $(TOP_STAMPS)/place.hash: FORCE
-	$(call update_stamp,$@,cat flow/common/scan_stitch.tcl flow/common/place_checks.tcl flow/kabru_mte/post_place.tcl; \
+	$(call update_stamp,$@,cat flow/common/scan_stitch.tcl flow/common/place_checks.tcl flow/kabru_mte/post_place.tcl flow/kabru_mte/place_gates.tcl; \
 		$(call config_section,$(TOP_CONFIG),PLACEMENT))
 
 $(TOP_STAMPS)/cts.hash: FORCE

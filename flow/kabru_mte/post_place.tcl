@@ -1,3 +1,5 @@
+source [file join [file dirname [info script]] place_gates.tcl]
+
 # SETUP REPAIR
 # The port budgets and the partition's views hold from placement on, so setup is
 # repaired here. Hold waits for the clock tree, whose skew it depends on.
