@@ -158,7 +158,7 @@ A PMIC that has to remove VDD_MAC unasked lowers ``pwr_mac_ack`` first. The sequ
 the third or fourth ``clk`` edge after the pin falls, so VDD_MAC must stay good for at least 4 cycles (4.4 ns)
 after the fall. This figure follows from the synchronizer and the sequencer's register and is not covered by a
 test. Every open MAC request is then answered with INTEGRITY_FAULT, PWR_STATUS.FAULT is set and ``cfg_irq``
-rises if PWR_IRQ_EN is set. The lanes stay off until MAC_ON has been written 0 and then 1.
+rises if PWR_IRQ_EN is set. The lanes stay off until MAC_ON has been 0 since the fault and is 1.
 
 While ``scan_mode`` is 1, ``pwr_mac_req`` is held high and the clamps open, whatever the sequencer's state.
 

@@ -313,8 +313,9 @@ Regions and metadata addresses
 
 Software defines four regions, numbered 0 to 3. Region *n* has a base address, a size of 2\ :sup:`k` bytes, a
 tag-check enable TAG_EN, a MAC enable MAC_EN, a color-table base and a MAC-table base. A region with neither
-enable matches nothing. An address matches region *n* when ``addr & ~(size - 1)`` equals the base. When two
-enabled regions match, the lower-numbered one applies. An address in no enabled region is *unchecked*.
+enable matches nothing. An address matches region *n* when ``addr & ~(size - 1)`` equals the base. Base bits
+below the region's size are ignored. When two enabled regions match, the lower-numbered one applies. An address
+in no enabled region is *unchecked*.
 
 A SIZE_LOG2 value below 12 acts as 12, and a value above 39 makes the region cover the whole 40-bit space. The
 bases must be aligned as in the table below. The block forms each metadata address with a plain OR, so a
@@ -450,17 +451,18 @@ The block issues these requests:
 
 - data reads and writes for the requests in the table above,
 - old-line reads of partial MAC writes, each followed later by the merged line's write with all 64 strobes set,
-- metadata line fills (reads) and write-backs of dirty metadata lines (writes with all strobes set), one at a
-  time, the write-back of a victim ahead of the fill that replaces it.
+- metadata line fills (reads) and write-backs of dirty metadata lines (writes with all strobes set), fills one
+  at a time, and write-backs one after another without waiting for their responses, the write-back of a victim
+  ahead of the fill that replaces it.
 
 ``mc_req_strb`` is 0 on every read, fills included. At most 16 requests await their response at any time.
 
 The response to the system cache of a write outside MAC regions leaves once its memory write has been issued,
-which means that its second beat has entered the block's memory-controller request register. It does not wait
-for the memory controller's write response, nor for the transfer of that beat, and the order of these is free.
-A MAC write is answered once its memory write has been issued and its new MAC committed. Its memory write does
-not wait for the commit. A full MAC write issues it at its verdict, and a partial MAC write once the old line
-has been merged.
+which means that its second beat has entered the memory-controller request pin register or the skid register
+behind it. It does not wait for the memory controller's write response, nor for the transfer of that beat, and
+the order of these is free. A MAC write is answered once its memory write has been issued and its new MAC
+committed. Its memory write does not wait for the commit. A full MAC write issues it at its verdict, and a
+partial MAC write once the old line has been merged.
 
 Where requests meet
 -------------------
@@ -516,8 +518,8 @@ before request B. *Same line* means the same 64-byte data line.
      - later requests wait behind A, and their order is kept
    * - line buffer
      - every request holds an entry from acceptance until its response has been sent and its memory work is
-       done, except a read outside MAC regions, which frees it when its memory read is issued. A few entries
-       are kept in reserve
+       done, except a read outside MAC regions, which frees it when its memory read is issued. A response
+       counts as sent once it has entered the response registers at the pins. A few entries are kept in reserve
      - ``sc_req_ready`` stays low while too few entries are free (the specification gives the reserve). No
        request is lost, and the requests held out are accepted in order once entries are freed
    * - lanes
@@ -563,9 +565,10 @@ before request B. *Same line* means the same 64-byte data line.
        use either
    * - key
      - a KEY register is written while MAC requests are open
-     - a MAC request accepted after the B transfer of a KEY write uses the new key, and one accepted before it can
-       use either. Acceptance stops from the write until every MAC request accepted before it has left the
-       request queue, the lookup and its line-buffer entry, and the lanes' key copy has taken the new key
+     - a MAC request accepted before the KEY write is committed uses the old key, one accepted after its B transfer
+       the new key, and one accepted between them either. Acceptance stops from the write until every MAC
+       request accepted before it has left the request queue, the lookup and its line-buffer entry, and the
+       lanes' key copy has taken the new key
    * - syndrome
      - a fault is reported in the cycle in which software clears the syndrome
      - the fault becomes the new first fault
@@ -590,14 +593,16 @@ Latency and rates
   fill, a write-back or a flush. A request is complete at the acceptance of its last beat.
 - Seen at the pins, a one-beat request that needs no memory access (TAG_FAULT, ERROR, TAG_READ, TAG_WRITE, or a
   refused MAC request) and finds nothing older in the block, with ``sc_rsp_ready`` high, has ``sc_rsp_valid``
-  high from the seventh edge after its acceptance, or the eighth for a READ or WRITE answered with TAG_FAULT in a region
-  with both TAG_EN and MAC_EN, whose outcome also waits for the MAC-line lookup. Under the bound above it is high no later than the ninth edge,
-  with no older response pending.
+  high from the seventh edge after its acceptance, or the eighth for a READ or WRITE answered with TAG_FAULT in a
+  region with both TAG_EN and MAC_EN while the lanes are powered, whose outcome also waits for the MAC-line
+  lookup. Under the bound above it is high no later than the ninth edge, with no older response pending.
 - With metadata hits and a memory controller that answers at full rate, the block sustains one tag-checked
-  line every 2 cycles (READ or WRITE in a region with TAG_EN alone), for a memory read latency up to about 32
-  cycles. A request that updates colors (TAG_WRITE, WRITE_TAG) closes acceptance for a cycle behind it. A
-  TAG_WRITE stream keeps one line every 2 cycles; a WRITE_TAG stream runs at one line every 2.5 cycles on
-  consecutive lines and every 3 cycles on lines whose colors share one data macro.
+  line every 2 cycles (READ or WRITE in a region with TAG_EN alone) up to a memory latency of
+  FIGURE_FROM_MC_LINK_MEND edges. The memory latency is counted in edges from the transfer of a memory request
+  to the transfer of its first response beat. A READ stream keeps 2 cycles per line up to a latency of 28 edges
+  and takes 2.015 cycles per line at 29. A request that updates colors (TAG_WRITE, WRITE_TAG) closes acceptance
+  for a cycle behind it. A TAG_WRITE stream keeps one line every 2 cycles; a WRITE_TAG stream runs at one line
+  every 2.5 cycles on consecutive lines and every 3 cycles on lines whose colors share one data macro.
 - With 6 lanes it sustains one MAC-protected line every 11 cycles for MAC reads, full-line MAC writes and
   partial MAC writes alike. Lane passes start on average once per 11 cycles, and two starts can come as close
   as 3 cycles apart.
@@ -690,7 +695,8 @@ domain and are reset by ``rst_n``. The others are reset by ``rst_cfg_n``. Unused
      - RW1C
      - clk
      - 0
-     - [0] VALID (writing 1 clears the whole syndrome), [2:1] KIND (1 tag, 2 integrity), [3] OVERFLOW
+     - [0] VALID (writing 1 clears the whole syndrome; bits 3:1 ignore writes), [2:1] KIND (1 tag, 2 integrity),
+       [3] OVERFLOW
    * - 0x204
      - SYND_ADDR_LO
      - RO
@@ -736,7 +742,8 @@ domain and are reset by ``rst_n``. The others are reset by ``rst_cfg_n``. Unused
 
 Region *n* occupies offsets 0x040 + 0x20\ *n* to 0x05C + 0x20\ *n*. Offsets not in the table read 0 and
 ignore writes. All accesses are answered with OKAY (``cfg_bresp`` = ``cfg_rresp`` = 0). A write changes only the
-bytes whose ``cfg_wstrb`` bit is set, and a write-one-to-clear bit acts only when its byte strobe is set.
+bytes whose ``cfg_wstrb`` bit is set, and a write-one-to-clear bit or a command bit acts only when its byte
+strobe is set.
 
 The syndrome holds the first TAG_FAULT or INTEGRITY_FAULT in response order. A further fault while VALID is 1
 sets OVERFLOW and changes nothing else. ``cfg_irq`` is the registered value of
@@ -902,8 +909,8 @@ the state.
   edge. The rest of the block acts on the fault one cycle later, and open MAC requests are answered as given in
   `Where requests meet`_.
 - A power fault, an acknowledge timeout included, sets FAULT in PWR_STATUS and raises ``cfg_irq`` when
-  PWR_IRQ_EN is set. After a power fault the sequencer stays in OFF until MAC_ON has been written 0 and then 1
-  again.
+  PWR_IRQ_EN is set. After a power fault the sequencer stays in OFF until MAC_ON has been 0 since the fault and
+  is 1.
 - MAC_ON is looked at in OFF, WAIT_ACK_LOW and ON. A change in another state is acted on once the sequence
   reaches one of those, so a power-up always completes to ON and a drain always completes to OFF.
 - STATE is sampled on ``cfg_clk``, so software can miss a state that lasts one cycle (WAIT_ACK_FALL after a

@@ -264,7 +264,8 @@ The line buffer has 16 entries. Each entry holds a 64-byte line in row *e* of tw
 because 64 rows is the smallest depth of the kit's 256-bit macro.
 
 - Every request takes an entry at acceptance, and its response is sent from it. TAG_READ, TAG_WRITE and
-  requests answered with a fault or ERROR free it when their response has been sent.
+  requests answered with a fault or ERROR free it when their response has been sent. A response counts as sent
+  once it has entered the response registers at the pins.
 - A write keeps its entry until its memory write has been issued and its response sent. A MAC write also waits
   for its MAC commit.
 - A MAC read keeps its entry until its MAC has been compared and its response sent, so the data can be released
@@ -386,8 +387,9 @@ Throughput
    * - memory link for a partial MAC write
      - 1 read beat and 2 write beats out, 2 read beats in, well under 11 cycles
 
-The block keeps at most 16 memory requests awaiting their response, so the tag-checked rate holds for a memory
-read latency up to about 32 cycles.
+The block keeps at most 16 memory requests awaiting their response, so READ and WRITE streams keep the
+tag-checked rate up to a memory latency of FIGURE_FROM_MC_LINK_MEND edges, counted from the transfer of a memory
+request to the transfer of its first response beat.
 
 Six lanes give 11 cycles, while 4 give 16.5, 5 give 13.2, 7 give 9.4 and 8 give 8.25. ``NUM_LANES`` was to be set
 after the first synthesis to the value nearest 50,000 instances among 6, 7 and 8, the counts that meet 11
@@ -459,7 +461,7 @@ ON. A request whose MAC has already been compared or committed completes normall
 memory data still due keeps its entry until the data has returned and been dropped. Memory work not yet begun is
 suppressed, and a memory write already issued stays. The status of a response is fixed at its first beat, so
 an abort never changes a READ between its two beats. After any power fault, the sequencer stays off until MAC_ON
-has been written 0 and then 1.
+has been 0 since the fault and is 1.
 
 Resets
 ------
