@@ -79,13 +79,10 @@ the levels per rail.
      - 1.951%
      - 3%
 
-Every rail meets the limit over both levels. The top's VSS drop is 0.013 points over its own share, so the top's
-own IR check stays open. The drops are solved at the power of the workload run (86.8 mW for the block, 25.4 mW
-of it in ``kabru_mac``), with SRAM power as the kit's fakeram views give it, so they are estimates. Since that
-run the grid over the partition has M8 straps every 10 um, which on the same routed layout drops VSS 5.8 mV at
-the partition's pins where it dropped 11.3 mV, and sign-off adds the SRAMs' access power. Neither has been
-judged by sign-off on a layout of its own yet. Estimated with both, on that layout with its grid replaced, the
-sums at 1.25 times are 1.92% on VDD, 1.41% on VDD_MAC and 1.95% on VSS (run top-grid-2).
+Every rail meets the limit over both levels, and each level meets its own share in run release-1. The top drops
+1.542% on VDD, 1.416% on VSS and 0.956% on VDD_MAC against its 1.6%, and ``kabru_mac`` 0.153% on VDD_MAC and
+0.145% on VSS against its 0.8%. Sign-off's ir group passes 3 of 3 on that layout at 104.6 mW, with the SRAMs'
+access power set from their measured access rates.
 
 Lane power sequence
 -------------------
