@@ -264,8 +264,7 @@ The line buffer has 16 entries. Each entry holds a 64-byte line in row *e* of tw
 because 64 rows is the smallest depth of the kit's 256-bit macro.
 
 - Every request takes an entry at acceptance, and its response is sent from it. TAG_READ, TAG_WRITE and
-  requests answered with a fault or ERROR free it when their response has been sent. A response counts as sent
-  once it has entered the response registers at the pins.
+  requests answered with a fault or ERROR free it when their response has been sent.
 - A write keeps its entry until its memory write has been issued and its response sent. A MAC write also waits
   for its MAC commit.
 - A MAC read keeps its entry until its MAC has been compared and its response sent, so the data can be released
