@@ -592,6 +592,26 @@ def run_tag():
     s.drain()
     s.label("")
     s.memcheck()
+
+    # Once ready rises, the writes can leave at consecutive edges, but with the 14 reads still awaiting their
+    # data the third write's last beat has to wait for a response.
+    s.label("14 reads awaiting a 300-cycle memory latency, then three line writes held at the request pins")
+    held = pool(0, 17, start=0x60000)
+    s.fill(held, colors=lambda a, g: 9)
+    warm(s, held)
+    s.emit("mc", 100, 100, 300, 300)
+    for a in held[:14]:
+        s.q(READ, a, 9)
+    s.wait(60)
+    s.emit("mc", 0, 100, 300, 300)
+    for a in held[14:]:
+        s.q(WRITE, a, 9, s.random_line(), FULL)
+    s.wait(40)
+    s.emit("mc", 100, 100, 300, 300)
+    s.drain()
+    s.emit("mc", 100, 100, 12, 12)
+    s.label("")
+    s.memcheck()
     return s
 
 

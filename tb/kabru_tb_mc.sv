@@ -30,6 +30,7 @@ module kabru_tb_mc (
   int           writes [logic [33:0]];
   response_t    queue [$];
   int           faults = 0;
+  bit           over_limit = 0;   // more requests await their response than the link allows
 
   int ready_pct = 100;
   bit trace = 0;
@@ -73,6 +74,7 @@ module kabru_tb_mc (
     offering = 0;
     offer_beat = 0;
     last_ready_at = 0;
+    over_limit = 0;
     if (reload) begin
       memory.delete();
       foreach (image[line])
@@ -204,6 +206,12 @@ module kabru_tb_mc (
         mc_rsp_data  <= random_beat();
         mc_rsp_last  <= 1'($urandom);
       end
+
+      // AWAITING RESPONSES
+      // A request waits in the queue from the transfer of its last beat to that of its response's last beat.
+      if (queue.size() > 16 && !over_limit)
+        complain($sformatf("%0d requests await their response, at most 16 allowed", queue.size()));
+      over_limit = queue.size() > 16;
     end
   end
 
