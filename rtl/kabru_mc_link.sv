@@ -266,6 +266,8 @@ module kabru_mc_link
   logic                                 start_head;
   logic [3:0]                           next_entry;
   logic [3:0]                           line_entry;  // reads issue from idle, line writes from their beats
+  logic                                 route_ack_pop; // last beat of a write response waiting
+  logic                                 write_room;
 
   always_comb begin
     for (int e = 0; e < ENTRIES; e++)
@@ -280,6 +282,12 @@ module kabru_mc_link
   end
 
   assign line_entry = (state == ISSUE_IDLE) ? head_entry : write_entry;
+
+  // A line write that starts in the ISSUE_BEAT1 cycle of the write before it pushes its route two cycles after
+  // that write's route, so it needs a second free route unless a write response frees one in this cycle. The
+  // check gates only the macro read request of the start, which keeps it off the paths into the request pins.
+  assign write_room = (state != ISSUE_BEAT1) | (route_count < 5'(ROUTES - 1)) | route_ack_pop;
+
   assign head_stale = head_valid & ~st_issue_pending[head_entry];
   assign head_go    = head_valid & st_issue_pending[head_entry] & st_dep_clear[head_entry] & route_space;
   assign head_read  = (st_issue_kind[head_entry] != ISSUE_WRITE);
@@ -359,14 +367,14 @@ module kabru_mc_link
 
     // next operation
     if (selecting & route_space & merged_any) begin
-      iss_req      = 1'b1;
+      iss_req      = write_room;
       iss_macro    = 1'b0;
       iss_row      = merged_entry;
       start_merged = iss_grant;
     end else if (selecting & head_stale) begin
       queue_pop = 1'b1;
     end else if (selecting & head_go & ~head_read) begin
-      iss_req     = 1'b1;
+      iss_req     = write_room;
       iss_macro   = 1'b0;
       iss_row     = head_entry;
       next_entry  = head_entry;
@@ -548,6 +556,7 @@ module kabru_mc_link
   end
 
   assign route_pop       = consume & main_last;
+  assign route_ack_pop   = main_valid & main_last & (kind == ROUTE_ACK);
 
   // TAG-ONLY READS OUT
   logic [4:0]                           stream_count;
