@@ -597,12 +597,12 @@ Latency and rates
   region with both TAG_EN and MAC_EN while the lanes are powered, whose outcome also waits for the MAC-line
   lookup. Under the bound above it is high no later than the ninth edge, with no older response pending.
 - With metadata hits and a memory controller that answers at full rate, the block sustains one tag-checked
-  line every 2 cycles (READ or WRITE in a region with TAG_EN alone) up to a memory latency of
-  FIGURE_FROM_MC_LINK_MEND edges. The memory latency is counted in edges from the transfer of a memory request
-  to the transfer of its first response beat. A READ stream keeps 2 cycles per line up to a latency of 28 edges
-  and takes 2.015 cycles per line at 29. A request that updates colors (TAG_WRITE, WRITE_TAG) closes acceptance
-  for a cycle behind it. A TAG_WRITE stream keeps one line every 2 cycles; a WRITE_TAG stream runs at one line
-  every 2.5 cycles on consecutive lines and every 3 cycles on lines whose colors share one data macro.
+  line every 2 cycles (READ or WRITE in a region with TAG_EN alone) up to a memory latency of 28 edges, counted
+  from the transfer of a memory request to the transfer of its first response beat. At 29 edges a READ stream
+  takes 2.055 cycles per line and a WRITE stream 2.110 (run bench-rates-2). A request that updates colors
+  (TAG_WRITE, WRITE_TAG) closes acceptance for a cycle behind it. A TAG_WRITE stream keeps one line every 2
+  cycles; a WRITE_TAG stream runs at one line every 2.5 cycles on consecutive lines and every 3 cycles on lines
+  whose colors share one data macro.
 - With 6 lanes it sustains one MAC-protected line every 11 cycles for MAC reads, full-line MAC writes and
   partial MAC writes alike. Lane passes start on average once per 11 cycles, and two starts can come as close
   as 3 cycles apart.

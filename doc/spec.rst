@@ -387,8 +387,8 @@ Throughput
      - 1 read beat and 2 write beats out, 2 read beats in, well under 11 cycles
 
 The block keeps at most 16 memory requests awaiting their response, so READ and WRITE streams keep the
-tag-checked rate up to a memory latency of FIGURE_FROM_MC_LINK_MEND edges, counted from the transfer of a memory
-request to the transfer of its first response beat.
+tag-checked rate up to a memory latency of 28 edges, counted from the transfer of a memory request to the
+transfer of its first response beat (run bench-rates-2).
 
 Six lanes give 11 cycles, while 4 give 16.5, 5 give 13.2, 7 give 9.4 and 8 give 8.25. ``NUM_LANES`` was to be set
 after the first synthesis to the value nearest 50,000 instances among 6, 7 and 8, the counts that meet 11
