@@ -52,5 +52,5 @@ WRITE stream put 17 requests on the link at E = 33 and 34.
 
 The held-writes case of run tag (14 READs awaiting a 300-cycle latency, three writes held by ``mc_req_ready``)
 fails on the RTL before the mend (``17 requests await their response, at most 16 allowed`` at cycle 6568) and
-passes after it. Not run: mixed traffic at latencies of 60 to 220 cycles as a directed case; the random runs,
-whose latencies are shorter, did not trip the new check before the mend.
+passes after it. Apart from that case, none of the 12 bench runs tripped the new check before the mend. Not
+run: mixed traffic at memory latencies of 60 to 220 cycles as a directed case.
