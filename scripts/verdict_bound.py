@@ -11,7 +11,7 @@ from pathlib import Path
 CHECK = "check-verdict-bound"
 ROOT = Path(__file__).resolve().parent.parent
 CHECKER = "tb/bound/kabru_tb_verdict.sv"
-MODELS = ("tb/cells", "tb/fakeram")
+CELLS = "tb/cells"
 BOUND = 6
 # The run whose acknowledge faults must pulse the abort as a held MAC verdict leaves the reorder stage.
 ABORT_RUN = "test=power"
@@ -38,9 +38,9 @@ def sources(build, case):
     return copy
 
 
-def build_bench(build, tree, design, jobs):
+def build_bench(build, tree, design, jobs, macros):
     bench = design["bench"]
-    models = [str(path) for folder in MODELS for path in sorted((tree / folder).glob("*.sv"))]
+    models = [str(path) for folder in (CELLS, macros) for path in sorted((tree / folder).glob("*.sv"))]
     files = [str(tree / name) for name in design["files"] + bench["files"] + [CHECKER]]
     command = ["verilator", "--binary", "--timing", "--assert", "--timescale", bench.get("timescale", "1ns/1ps"),
                "-Wno-fatal", "-Wno-lint", "-Wno-style", "-Wno-UNOPTFLAT", "-Wno-MODDUP", "-Wno-TIMESCALEMOD",
@@ -99,12 +99,16 @@ def judge(name, log, code):
 
 
 def main():
+    global CHECK
     parser = argparse.ArgumentParser()
     parser.add_argument("--build", required=True)
     parser.add_argument("--case", help="a patch of rtl/ or tb/, applied to a copy")
     parser.add_argument("--run", action="append", help="the plusargs of one run of design.json (default: all)")
     parser.add_argument("--jobs", type=int, default=4)
+    parser.add_argument("--macros", default="tb/fakeram", help="the folder of SRAM macro models")
+    parser.add_argument("--check", default="check-verdict-bound", help="the name that the verdict lines give")
     args = parser.parse_args()
+    CHECK = args.check
 
     design = json.loads((ROOT / "design.json").read_text())
     runs = design["bench"]["plusargs"]
@@ -117,7 +121,7 @@ def main():
     build = Path(args.build).resolve()
     shutil.rmtree(build / "obj", ignore_errors=True)
     build.mkdir(parents=True, exist_ok=True)
-    program = build_bench(build, sources(build, args.case), design, args.jobs)
+    program = build_bench(build, sources(build, args.case), design, args.jobs, args.macros)
 
     with concurrent.futures.ThreadPoolExecutor(args.jobs) as pool:
         outcomes = list(pool.map(lambda plusargs: run_one(program, build, plusargs, period), runs))
@@ -130,8 +134,8 @@ def main():
     hits = sum(figures["hits"] for figures in passed)
     worst = max(figures["worst"] for figures in passed)
     aborted = sum(figures["aborted"] for figures in passed)
-    print(f"PASS {CHECK} {len(passed)} runs on the RTL, {hits} verdicts on metadata hits, worst {worst} edges after "
-          f"the last beat against {BOUND}, {aborted} abort pulses at a held MAC verdict's exit")
+    print(f"PASS {CHECK} {len(passed)} runs on the RTL with the models of {args.macros}, {hits} verdicts on metadata "
+          f"hits, worst {worst} edges after the last beat against {BOUND}, {aborted} abort pulses at a held MAC verdict's exit")
 
 
 if __name__ == "__main__":

@@ -15,10 +15,13 @@ module fakeram7_64x28 (
       mem[addr_in] <= wd_in;
   end
 
-  // Read data holds through writes and idle cycles.
+  // Read data is good only in the cycle after a read. A write cycle gives the row's old word, and the
+  // unknown output of an idle cycle is taken as random bits.
   always_ff @(posedge clk) begin
-    if (ce_in && !we_in)
+    if (ce_in)
       rd_out <= mem[addr_in];
+    else
+      rd_out <= 28'($urandom());
   end
 
 endmodule
