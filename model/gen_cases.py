@@ -612,7 +612,50 @@ def run_tag():
     s.emit("mc", 100, 100, 12, 12)
     s.label("")
     s.memcheck()
+
+    macro_output_cases(s)
     return s
+
+
+def macro_output_cases(s):
+    """Write-backs and line data under back-pressure, whose macro output is good only in the cycle after a read."""
+    s.label("TAG_WRITE of lines in a tag region, then a flush, the color lines compared in memory")
+    colored = pool(3, 24, start=0x60000)
+    s.fill(colored)
+    for a in colored:
+        s.q(TAG_WRITE, a, 0, bytes([s.rng.getrandbits(8), s.rng.getrandbits(8)]) + bytes(62), 0xF)
+    s.drain()
+    s.memcheck()
+
+    s.label("MAC writes, then a flush, the MAC lines compared in memory")
+    maced = pool(1, 24, start=0x30000)
+    s.fill(maced)
+    for a in maced:
+        s.q(WRITE, a, 0, s.random_line(), s.rng.choice([FULL, strobe_class(s.rng, "random")]))
+    s.drain()
+    s.memcheck()
+
+    # mc_req_ready is low two cycles in three and sc_rsp_ready half the time, so line-write beats, response beats
+    # and write-back beats wait on the link after their macro reads.
+    s.label("line writes and READs with mc_req_ready and sc_rsp_ready back-pressure, then a flush")
+    s.settings(sc=(0, 50), mc=(30, 100, 4, 14), axi=0)
+    plain = [UNCHECKED + 0x8000 + 64 * i for i in range(16)]
+    tagged = pool(0, 16, start=0x9000)
+    maced = pool(1, 8, start=0x38000)
+    s.fill(plain + tagged + maced)
+    warm(s, tagged + maced)
+    for _ in range(2):
+        for a in plain + tagged + maced:
+            strobes = s.rng.choice([FULL, strobe_class(s.rng, "random")])
+            tag = s.good_tag(a, strobes, WRITE)
+            s.q(WRITE, a, s.rng.randrange(16) if tag is None else tag, s.random_line(), strobes)
+        for a in plain + tagged + maced:
+            tag = s.good_tag(a)
+            s.q(READ, a, s.rng.randrange(16) if tag is None else tag)
+    s.drain()
+    s.memcheck()
+    s.settings(sc=(0, 100), mc=(100, 100, 12, 12), axi=0)
+    s.label("")
 
 
 def run_updates():
