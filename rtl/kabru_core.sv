@@ -548,12 +548,10 @@ module kabru_core
   logic                          iss_req;
   logic                          iss_macro;
   logic [3:0]                    iss_row;
-  logic [1:0]                    iss_hold;
   logic                          iss_grant;
   logic                          rsp_req;
   logic                          rsp_macro;
   logic [3:0]                    rsp_row;
-  logic [1:0]                    rsp_hold;
   logic                          rsp_grant;
   logic [255:0]                  line_rdata [2];
 
@@ -644,12 +642,10 @@ module kabru_core
     .iss_req            (iss_req),
     .iss_macro          (iss_macro),
     .iss_row            (iss_row),
-    .iss_hold           (iss_hold),
     .iss_grant          (iss_grant),
     .rsp_req            (rsp_req),
     .rsp_macro          (rsp_macro),
     .rsp_row            (rsp_row),
-    .rsp_hold           (rsp_hold),
     .rsp_grant          (rsp_grant),
     .rdata              (line_rdata)
   );
@@ -700,7 +696,6 @@ module kabru_core
     .iss_req            (iss_req),
     .iss_macro          (iss_macro),
     .iss_row            (iss_row),
-    .iss_hold           (iss_hold),
     .iss_grant          (iss_grant),
     .ret_req            (ret_req),
     .ret_macro          (ret_macro),
@@ -821,7 +816,6 @@ module kabru_core
     .rsp_req        (rsp_req),
     .rsp_macro      (rsp_macro),
     .rsp_row        (rsp_row),
-    .rsp_hold       (rsp_hold),
     .rsp_grant      (rsp_grant),
     .rdata          (line_rdata),
     .release_valid  (release_valid),

@@ -110,12 +110,10 @@ module kabru_line_buffer
   input  logic                          iss_req,
   input  logic                          iss_macro,
   input  logic [3:0]                    iss_row,
-  input  logic [1:0]                    iss_hold,
   output logic                          iss_grant,
   input  logic                          rsp_req,
   input  logic                          rsp_macro,
   input  logic [3:0]                    rsp_row,
-  input  logic [1:0]                    rsp_hold,
   output logic                          rsp_grant,
   output logic [255:0]                  rdata [2]
 );
@@ -370,7 +368,8 @@ module kabru_line_buffer
 
   // LINE DATA PORT ARBITRATION
   // Priority per macro: system-cache beat, claimed dispatch beat, merge write, dispatch start, return,
-  // issue, response. A client whose read data waits on a macro output holds that macro against reads.
+  // issue, response. Read data is good only in the cycle after the read, so a client that cannot take it
+  // then reads the row again.
   logic                                 claim;       // dispatch beat 1 reads macro 1 at this edge
   logic [3:0]                           claim_row;
   logic [1:0]                           busy;
@@ -378,7 +377,6 @@ module kabru_line_buffer
   logic [1:0]                           we;
   logic [3:0]                           row [2];
   logic [255:0]                         wdata [2];
-  logic [1:0]                           read_block;
 
   always_comb begin
     busy       = '0;
@@ -390,7 +388,6 @@ module kabru_line_buffer
     ret_grant  = 1'b0;
     iss_grant  = 1'b0;
     rsp_grant  = 1'b0;
-    read_block = iss_hold | rsp_hold;
 
     if (beat_valid) begin
       busy[beat_index] = 1'b1;
@@ -407,15 +404,14 @@ module kabru_line_buffer
     // The dispatch slot owns macro 0 now and macro 1 at the next edge, so macro 1 takes no read now. A
     // merge write that loses macro 0 to it reads its row again. The slot does not wait for the lane's ready,
     // which arrives late, and the read is wasted in the rare cycle in which the lane is not ready.
-    if (disp_req & write_quiet & ~busy[0] & ~claim & (read_block == 2'b00)) begin
-      busy[0]       = 1'b1;
-      ce[0]         = 1'b1;
-      row[0]        = disp_entry;
-      disp_slot     = 1'b1;
-      read_block[1] = 1'b1;
+    if (disp_req & write_quiet & ~busy[0] & ~claim) begin
+      busy[0]   = 1'b1;
+      ce[0]     = 1'b1;
+      row[0]    = disp_entry;
+      disp_slot = 1'b1;
     end
 
-    if (ret_req & ~busy[ret_macro] & (ret_we | ~read_block[ret_macro])) begin
+    if (ret_req & ~busy[ret_macro] & (ret_we | ~(disp_slot & ret_macro))) begin
       busy[ret_macro]  = 1'b1;
       ce[ret_macro]    = 1'b1;
       we[ret_macro]    = ret_we;
@@ -423,14 +419,14 @@ module kabru_line_buffer
       ret_grant        = 1'b1;
     end
 
-    if (iss_req & ~busy[iss_macro] & ~rsp_hold[iss_macro] & ~(disp_slot & iss_macro)) begin
+    if (iss_req & ~busy[iss_macro] & ~(disp_slot & iss_macro)) begin
       busy[iss_macro] = 1'b1;
       ce[iss_macro]   = 1'b1;
       row[iss_macro]  = iss_row;
       iss_grant       = 1'b1;
     end
 
-    if (rsp_req & ~busy[rsp_macro] & ~iss_hold[rsp_macro] & ~(disp_slot & rsp_macro)) begin
+    if (rsp_req & ~busy[rsp_macro] & ~(disp_slot & rsp_macro)) begin
       busy[rsp_macro] = 1'b1;
       ce[rsp_macro]   = 1'b1;
       row[rsp_macro]  = rsp_row;

@@ -49,7 +49,6 @@ module kabru_mc_link
   output logic                          iss_req,
   output logic                          iss_macro,
   output logic [3:0]                    iss_row,
-  output logic [1:0]                    iss_hold,
   input  logic                          iss_grant,
   output logic                          ret_req,
   output logic                          ret_macro,
@@ -243,10 +242,12 @@ module kabru_mc_link
 
   // ISSUE ENGINE
   // A line write reads macro 0, pushes beat 0 while reading macro 1, then pushes beat 1 while the next
-  // line write reads its macro 0, so back-to-back writes keep the request link busy every cycle.
+  // line write reads its macro 0, so back-to-back writes keep the request link busy every cycle. A beat
+  // that finds no space reads its row again, since the macro output is good only in the cycle after a read.
   typedef enum logic [2:0] {
     ISSUE_IDLE,
     ISSUE_META,
+    ISSUE_READ0,
     ISSUE_BEAT0,
     ISSUE_READ1,
     ISSUE_BEAT1
@@ -313,7 +314,6 @@ module kabru_mc_link
     iss_req           = 1'b0;
     iss_macro         = 1'b0;
     iss_row           = write_entry;
-    iss_hold          = '0;
     start_merged      = 1'b0;
     start_head        = 1'b0;
     next_entry        = merged_entry;
@@ -332,15 +332,16 @@ module kabru_mc_link
           route_push_kind = meta_req_write ? ROUTE_ACK : ROUTE_FILL;
         end
       end
+      ISSUE_READ0: begin
+        iss_req = 1'b1;
+      end
       ISSUE_BEAT0: begin
+        iss_req   = 1'b1;
+        iss_macro = space;
         if (space) begin
           push       = 1'b1;
           push_write = 1'b1;
           push_data  = rdata[0];
-          iss_req    = 1'b1;
-          iss_macro  = 1'b1;
-        end else begin
-          iss_hold[0] = 1'b1;
         end
       end
       ISSUE_READ1: begin
@@ -358,7 +359,8 @@ module kabru_mc_link
           issue_done       = 1'b1;
           issue_done_write = 1'b1;
         end else begin
-          iss_hold[1] = 1'b1;
+          iss_req   = 1'b1;
+          iss_macro = 1'b1;
         end
       end
       default: begin
@@ -410,9 +412,15 @@ module kabru_mc_link
           if (meta_req_take & meta_req_last)
             state <= ISSUE_IDLE;
         end
+        ISSUE_READ0: begin
+          if (iss_grant)
+            state <= ISSUE_BEAT0;
+        end
         ISSUE_BEAT0: begin
           if (space)
             state <= iss_grant ? ISSUE_BEAT1 : ISSUE_READ1;
+          else if (~iss_grant)
+            state <= ISSUE_READ0;
         end
         ISSUE_READ1: begin
           if (iss_grant)
@@ -421,6 +429,8 @@ module kabru_mc_link
         ISSUE_BEAT1: begin
           if (space)
             state <= ISSUE_IDLE;
+          else if (~iss_grant)
+            state <= ISSUE_READ1;
         end
         default:
           state <= ISSUE_IDLE;

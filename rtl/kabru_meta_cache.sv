@@ -519,7 +519,9 @@ module kabru_meta_cache
   // FILL AND WRITE-BACK ACCESS
   // Cycle 4 writes cannot wait, so a write-back read of the same macro waits a cycle, and a fill beat waits
   // for any cycle 4 write because both use the write bus. A write-back takes its data through the row
-  // select of cycle 3, so results stay out of the pipeline from its first read to its last beat.
+  // select of cycle 3, so results stay out of the pipeline from its first read to its last beat. The macro
+  // output is good only in the cycle after a read, so a beat's row is read again in every cycle that the
+  // beat is offered, whether the link takes it or not.
   always_comb begin
     fsm_macro      = {wb_way, 1'b0};
     fsm_macro_busy = 1'b0;
@@ -585,7 +587,7 @@ module kabru_meta_cache
       end else if (inject & ~res_bypass & (res_macro == 3'(m))) begin
         data_ce[m]   = 1'b1;
         data_addr[m] = res.set;
-      end else if (((state == WB_READ) | (state == WB_READ1)) & fsm_access_ok & (fsm_macro == 3'(m))) begin
+      end else if (wb_active & fsm_access_ok & (fsm_macro == 3'(m))) begin
         data_ce[m]   = 1'b1;
         data_addr[m] = wb_set;
       end

@@ -37,7 +37,6 @@ module kabru_response_order
   output logic                          rsp_req,
   output logic                          rsp_macro,
   output logic [3:0]                    rsp_row,
-  output logic [1:0]                    rsp_hold,
   input  logic                          rsp_grant,
   input  logic [255:0]                  rdata [2],
 
@@ -175,8 +174,11 @@ module kabru_response_order
   end
 
   // RESPONSE ENGINE
+  // A beat that finds no space reads its row again, since the macro output is good only in the cycle after
+  // a read.
   typedef enum logic [2:0] {
     IDLE,
+    READ0,
     BEAT0,
     READ1,
     BEAT1,
@@ -200,7 +202,6 @@ module kabru_response_order
     rsp_req       = 1'b0;
     rsp_macro     = 1'b0;
     rsp_row       = entry;
-    rsp_hold      = '0;
     finish        = 1'b0;
     first_push    = 1'b0;
     case (state)
@@ -222,15 +223,16 @@ module kabru_response_order
           first_push = 1'b1;
         end
       end
+      READ0: begin
+        rsp_req = 1'b1;
+      end
       BEAT0: begin
+        rsp_req   = 1'b1;
+        rsp_macro = rsp_space;
         if (rsp_space) begin
-          rsp_push   = 1'b1;
-          rsp_data   = rdata[0];
-          rsp_last   = 1'b0;
-          rsp_req    = 1'b1;
-          rsp_macro  = 1'b1;
-        end else begin
-          rsp_hold[0] = 1'b1;
+          rsp_push = 1'b1;
+          rsp_data = rdata[0];
+          rsp_last = 1'b0;
         end
       end
       READ1: begin
@@ -243,7 +245,8 @@ module kabru_response_order
           rsp_data = rdata[1];
           finish   = 1'b1;
         end else begin
-          rsp_hold[1] = 1'b1;
+          rsp_req   = 1'b1;
+          rsp_macro = 1'b1;
         end
       end
       ZERO1: begin
@@ -268,15 +271,27 @@ module kabru_response_order
           else if (~stream_push & start & ~from_rows & rsp_space & two_beats)
             state <= ZERO1;
         end
+        READ0: begin
+          if (rsp_grant)
+            state <= BEAT0;
+        end
         BEAT0: begin
           if (rsp_space)
             state <= rsp_grant ? BEAT1 : READ1;
+          else if (~rsp_grant)
+            state <= READ0;
         end
         READ1: begin
           if (rsp_grant)
             state <= BEAT1;
         end
-        BEAT1, ZERO1: begin
+        BEAT1: begin
+          if (rsp_space)
+            state <= IDLE;
+          else if (~rsp_grant)
+            state <= READ1;
+        end
+        ZERO1: begin
           if (rsp_space)
             state <= IDLE;
         end
