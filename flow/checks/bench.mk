@@ -6,15 +6,25 @@
 # keep none of the names it reads, so it has no gate-level counterpart.
 VERDICT_DIR := $(BUILD_DIR)/checks/verdict
 
-OWN_CHECKS    += check-verdict-bound
+OWN_CHECKS    += check-verdict-bound check-bench-hold
 OWN_SELFTESTS += check-verdict-bound-selftest check-verdict-closure-selftest check-axi-launch-selftest \
-	check-verdict-abort-selftest check-verdict-abort-count-selftest
+	check-verdict-abort-selftest check-verdict-abort-count-selftest check-bench-hold-selftest
 
 .PHONY: check-verdict-bound check-verdict-bound-selftest check-verdict-closure-selftest check-axi-launch-selftest \
-	check-verdict-abort-selftest check-verdict-abort-count-selftest ci-check-bench
+	check-verdict-abort-selftest check-verdict-abort-count-selftest check-bench-hold check-bench-hold-selftest \
+	ci-check-bench
 
 check-verdict-bound:
 	python3 -B scripts/verdict_bound.py --build $(VERDICT_DIR)/rtl
+
+# HOLDING MACRO MODELS
+# Sign-off's bench uses the models of tb/fakeram/, whose read data is good only in the cycle after a read,
+# as the kit promises. The design must also work with macros whose read data holds through idle and write
+# cycles, so all 12 runs are played again with the models of tb/fakeram_hold/.
+HOLD_MODELS := --macros tb/fakeram_hold --check check-bench-hold
+
+check-bench-hold:
+	python3 -B scripts/verdict_bound.py --build $(VERDICT_DIR)/hold $(HOLD_MODELS)
 
 # SELF-TESTS
 # Each builds the bench on a copy patched by a case from tests/cases/ and passes only when the run fails with
@@ -22,7 +32,7 @@ check-verdict-bound:
 define bench_selftest
 @mkdir -p $(VERDICT_DIR)
 @expected=$$(sed -n 's/^Expected: //p' $(2)); \
-	python3 -B scripts/verdict_bound.py --build $(VERDICT_DIR)/$(1) --case $(2) --run '$(3)' \
+	python3 -B scripts/verdict_bound.py --build $(VERDICT_DIR)/$(1) --case $(2) --run '$(3)' $(4) \
 		> $(VERDICT_DIR)/$(1).log 2>&1; status=$$?; cat $(VERDICT_DIR)/$(1).log; \
 	if [ $$status -ne 0 ] && grep -qF "$$expected" $(VERDICT_DIR)/$(1).log; then echo "PASS $(1) fails as expected"; \
 	else echo "FAIL $(1) the run did not fail with '$$expected'"; exit 1; fi
@@ -45,6 +55,9 @@ check-verdict-abort-selftest:
 check-verdict-abort-count-selftest:
 	$(call bench_selftest,check-verdict-abort-count-selftest,tests/cases/verdict_abort_pop_unseen.patch,+test=power)
 
+check-bench-hold-selftest:
+	$(call bench_selftest,check-bench-hold-selftest,tests/cases/response_beat1_wrong_macro.patch,+test=tag,$(HOLD_MODELS))
+
 # One after another, since each build and its runs take four threads.
 ci-check-bench:
 	$(MAKE) --no-print-directory check-verdict-bound
@@ -53,6 +66,8 @@ ci-check-bench:
 	$(MAKE) --no-print-directory check-axi-launch-selftest
 	$(MAKE) --no-print-directory check-verdict-abort-selftest
 	$(MAKE) --no-print-directory check-verdict-abort-count-selftest
+	$(MAKE) --no-print-directory check-bench-hold
+	$(MAKE) --no-print-directory check-bench-hold-selftest
 
 # ==============================================================================
 # COLOR-UPDATE LINE RATE
