@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--case", help="netlist edits for the self-test")
+    parser.add_argument("--macros", choices=sorted(gate.MACRO_SEMANTICS), default="kit",
+                        help="read data of the SRAM models: the kit's semantics or holding")
     parser.add_argument("--scan-out-free", action="store_true", help="scan_out may be unknown while scan_en is 0")
     args = parser.parse_args()
 
@@ -25,7 +27,7 @@ def main():
 
     build = Path(args.build)
     lines, _, run_seconds = gate.compile_and_run(build, "kabru_gate_tb", levels.sources(args.bench), [build],
-                                                 ["+test=reset"], "reset_x", CHECK)
+                                                 ["+test=reset"] + gate.MACRO_SEMANTICS[args.macros], "reset_x", CHECK)
     if not any(line.startswith("GATE DONE") for line in lines):
         gate.fail(CHECK, f"the bench did not finish, see {build / 'reset_x.log'}")
 
@@ -71,7 +73,7 @@ def main():
     control, scan, payload_bits = gate.output_counts()
     count = control if args.scan_out_free else control + scan
     valid_cycles = " ".join(f"{channel}:{cycles}" for channel, cycles in beats.items())
-    print(f"PASS {CHECK} {count} control output bits known in {checked} cycles after {len(sequences)} reset "
+    print(f"PASS {CHECK} with {gate.macro_words(args.macros)}, {count} control output bits known in {checked} cycles after {len(sequences)} reset "
           f"sequences ({', '.join(sequences)}), from every flop, latch and SRAM output unknown; "
           f"{payload_bits} payload bits known while valid in {valid_cycles} cycles; simulation {run_seconds:.0f} s")
 

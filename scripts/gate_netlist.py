@@ -300,6 +300,14 @@ MACRO_OUTPUTS = {
 }
 
 
+# The macro models of tb/gate/ give read data the kit's semantics with +kit_macros, and hold it without.
+MACRO_SEMANTICS = {"kit": ["+kit_macros"], "hold": []}
+
+
+def macro_words(semantics):
+    return "the kit's macro semantics" if semantics == "kit" else "holding macro models"
+
+
 def reference(path, pin):
     return "".join(f".{escape(part)}" for part in path)[1:] + f".{pin}"
 
@@ -408,11 +416,13 @@ class Levels:
             for inst in self.flops("top"):
                 items.append(reference(["dut", inst.name], "QN"))
                 self.always_on_names.append(inst.name)
+            # An SRAM output bit counts only in the cycle after a read, the one cycle whose data the design uses.
             for inst in self.modules["top"].instances:
                 if inst.cell.startswith("fakeram"):
                     width = len(inst.pins["rd_out"])
+                    used = reference(["dut", inst.name], "read_done")
                     for bit in range(width):
-                        items.append(reference(["dut", inst.name], f"rd_out[{bit}]"))
+                        items.append(f"({used} ? {reference(['dut', inst.name], f'rd_out[{bit}]')} : 1'b0)")
                         self.always_on_names.append(f"{inst.name}/rd_out[{bit}]")
         vector("probe_always_on", items)
         self.clamp_names = clamp_names

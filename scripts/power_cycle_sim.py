@@ -15,6 +15,8 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--case", help="netlist edits for the self-test")
+    parser.add_argument("--macros", choices=sorted(gate.MACRO_SEMANTICS), default="kit",
+                        help="read data of the SRAM models: the kit's semantics or holding")
     parser.add_argument("--scan-out-free", action="store_true",
                         help="scan_out, and its clamps while open, may be unknown while scan_en is 0")
     args = parser.parse_args()
@@ -26,7 +28,8 @@ def main():
 
     build = Path(args.build)
     lines, _, run_seconds = gate.compile_and_run(build, "kabru_gate_tb", levels.sources(args.bench), [build],
-                                                 ["+test=power"], "power_cycle", CHECK)
+                                                 ["+test=power"] + gate.MACRO_SEMANTICS[args.macros], "power_cycle",
+                                                 CHECK)
     if not any(line.startswith("GATE DONE") for line in lines):
         gate.fail(CHECK, f"the bench did not finish, see {build / 'power_cycle.log'}")
 
@@ -69,7 +72,8 @@ def main():
     end = next(line for line in lines if line.startswith("PHASE") and " end " in line).split()
     control, scan, payload_bits = gate.output_counts()
     scan_text = "scan_out free while scan_en is 0" if args.scan_out_free else f"{scan} scan_out bits"
-    print(f"PASS {CHECK} no X in {len(levels.always_on_names)} always-on flop and SRAM output bits, "
+    print(f"PASS {CHECK} with {gate.macro_words(args.macros)}, no X in {len(levels.always_on_names)} always-on "
+          f"flop and SRAM output bits (SRAM bits in the cycle after a read), "
           f"{len(levels.clamp_names)} clamps and {control} control output bits ({scan_text}) from cycle "
           f"{phases['monitor']} to {end[1]}, nor in {payload_bits} payload bits while valid in "
           f"{' '.join(f'{channel}:{count}' for channel, count in beats.items())} cycles; lanes off twice and on twice; "

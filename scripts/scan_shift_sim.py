@@ -84,6 +84,8 @@ def main():
     parser.add_argument("--bench", required=True)
     parser.add_argument("--build", required=True)
     parser.add_argument("--case", help="netlist edits for the self-test")
+    parser.add_argument("--macros", choices=sorted(gate.MACRO_SEMANTICS), default="kit",
+                        help="read data of the SRAM models: the kit's semantics or holding")
     args = parser.parse_args()
 
     levels = gate.Levels(args.build, args.top_netlist, args.mac_netlist, args.kit, CHECK)
@@ -146,7 +148,8 @@ def main():
 
     lines, compile_seconds, run_seconds = gate.compile_and_run(
         build, "kabru_gate_tb", levels.sources(args.bench), [build],
-        ["+test=scan", f"+shift_cycles={cycles}"], "scan_shift", CHECK)
+        ["+test=scan", f"+shift_cycles={cycles}"] + gate.MACRO_SEMANTICS[args.macros], "scan_shift",
+        CHECK)
 
     # COMPARISON
     errors = [line for line in lines if line.startswith("ERROR")]
@@ -181,7 +184,7 @@ def main():
             gate.fail(CHECK, f"chain {chain} scan_out differs in {len(wrong)} of {cycles - length} cycles from "
                              f"cycle {wrong[0]} (length {length}, {parity and 'inverting' or 'non-inverting'}); {seen}")
         results.append(f"{chain}:{length}{'i' if parity else ''}")
-    print(f"PASS {CHECK} chains {' '.join(results)} shifted {cycles} cycles at 10 ns; "
+    print(f"PASS {CHECK} with {gate.macro_words(args.macros)}, chains {' '.join(results)} shifted {cycles} cycles at 10 ns; "
           f"sequencer flops on chains {sum(sequencer.values())} "
           f"({', '.join(f'chain {c}: {n}' for c, n in sequencer.items() if n)}); "
           f"pwr_mac_req and {len(levels.clamp_names)} clamp enables held open; "

@@ -1,6 +1,7 @@
 # GATE-LEVEL SIMULATION
 # Scan shift, reset from an unknown state and the lane power cycle, each on both final netlists with
-# the partition's netlist in place of u_mac. Icarus runs all three.
+# the partition's netlist in place of u_mac. Icarus runs all three, and GATESIM_MACROS=hold runs them
+# with holding SRAM models.
 GATESIM_DIR         ?= $(BUILD_DIR)/gatesim
 GATESIM_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 GATESIM_MAC_NETLIST ?= $(MAC_RESULTS)/6_final.v
@@ -8,8 +9,10 @@ GATESIM_TOP_CHAINS  ?= $(TOP_RESULTS)/scan_chains.txt
 GATESIM_MAC_CHAINS  ?= $(MAC_RESULTS)/scan_chains.txt
 GATESIM_KIT         := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GATESIM_BENCH       := $(CURDIR)/tb/gate/kabru_gate_tb.sv
+# The SRAM models give read data the kit's semantics (kit) or hold it through idle and write cycles (hold).
+GATESIM_MACROS      ?= kit
 GATESIM_NETLISTS     = --top-netlist $(GATESIM_TOP_NETLIST) --mac-netlist $(GATESIM_MAC_NETLIST) \
-	--kit $(GATESIM_KIT) --bench $(GATESIM_BENCH)
+	--kit $(GATESIM_KIT) --bench $(GATESIM_BENCH) --macros $(GATESIM_MACROS)
 
 # The interface gives scan_out no value while scan_en is 0 (kabru-mte interface, Scan).
 GATESIM_SCAN_OUT ?= --scan-out-free

@@ -21,14 +21,27 @@ module fakeram7_64x256 (
       rd_out = {$random(seed), $random(seed), $random(seed), $random(seed), $random(seed), $random(seed), $random(seed), $random(seed)};
   endtask
 
+  // With +kit_macros the read data has the kit's semantics: unknown in every cycle in which ce_in is low,
+  // and the row's old word in a write cycle. Without it, read data holds through idle and write cycles.
+  bit           kit;
+  logic         read_done = 1'b0;  // the cycle after a read, whose data the design may use
+
+  initial kit = $test$plusargs("kit_macros");
+
   // An unknown enable, write enable or address corrupts the read data, and the rows that a write may reach.
   always @(posedge clk) begin
+    read_done <= ce_in !== 1'b0 && we_in !== 1'b1;
     if (ce_in === 1'b1 && we_in === 1'b0 && !$isunknown(addr_in))
       rd_out <= mem[addr_in];
-    else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in))
+    else if (ce_in === 1'b1 && we_in === 1'b1 && !$isunknown(addr_in)) begin
       mem[addr_in] <= wd_in;
-    else if (ce_in !== 1'b0) begin
-      if (we_in !== 1'b1)
+      if (kit)
+        rd_out <= mem[addr_in];
+    end else if (ce_in === 1'b0) begin
+      if (kit)
+        rd_out <= 'x;
+    end else begin
+      if (we_in !== 1'b1 || kit)
         rd_out <= 'x;
       if (we_in !== 1'b0) begin
         if ($isunknown(addr_in)) begin
