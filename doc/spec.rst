@@ -234,6 +234,8 @@ The cache has 64 sets of 4 ways of 64-byte lines, 16 KB in all. The set is ``met
 - Valid, dirty and pseudo-LRU bits are flops, so a reset empties the cache in one cycle.
 - The macros are single-port and have no write mask, so a color or MAC update is a read of the row followed
   by a write of the modified row.
+- A macro's read data is good only in the cycle after a read, so every user of it, in the cache and the line
+  buffer, takes it in that cycle or reads the row again.
 - The cache is write-back, and one miss is handled at a time. Once cycles 2 and 3 hold no lookup, the victim is
   chosen. A dirty victim is read out and written back, and then the fill is issued, so a fill never overtakes
   the write-back of its line.
