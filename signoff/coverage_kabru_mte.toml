@@ -1,7 +1,7 @@
 [[coverage.exclude]]
 module = "kabru_response_order"
 text = ["default:"]
-reason = "the response engine's state takes only the five codes that it resets to and assigns, so the default arms of its output decode and of its next-state case are never reached"
+reason = "the response engine's state takes only the six codes that it resets to and assigns, so the default arms of its output decode and of its next-state case are never reached"
 
 [[coverage.exclude]]
 module = "kabru_meta_cache"
