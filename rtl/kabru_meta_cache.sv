@@ -603,7 +603,8 @@ module kabru_meta_cache
   // The row select comes from registers, one bit per data macro, loaded with the slot that enters cycle 3
   // or the write-back beat that reads its row. The macros span the die, and a select decoded in this
   // cycle reached them too late (signoff-clean-3). The rows are merged by pair first, inside the channel
-  // that each pair's pins face, and the four pair rows and the bypass row then.
+  // that each pair's pins face, and the four pair rows and the bypass row then. A MAC or null lookup reads
+  // no data macro, so it selects none, and the fields that cycle 4 registers for it stay known.
   logic [3:0][1:0]               row_select;
   logic [7:0]                    row_select_next;
   logic                          row_bypass;
@@ -620,7 +621,7 @@ module kabru_meta_cache
     else if ((state == WB_READ1) & fsm_access_ok | (state == WB_BEAT1) & ~meta_req_take)
       row_select_next[{wb_way, 1'b1}] = 1'b1;
     else if (r2_adv) begin
-      row_select_next[r2_macro] = ~r2_bypass;
+      row_select_next[r2_macro] = ~r2_bypass & (r2.kind == SLOT_COLOR);
       row_bypass_next           = r2_bypass;
     end else if (inject) begin
       row_select_next[res_macro] = ~res_bypass;
