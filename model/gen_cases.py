@@ -1142,6 +1142,23 @@ def run_power():
         s.w(km.REG_PWR_STATUS, PWR_FAULT)
         s.sync()
         s.irq()
+
+    # PWR_TIMEOUT lowered below the cycles already waited ends the wait at once
+    s.label("PWR_TIMEOUT lowered to 126 about 844 cycles into a wait of 2593")
+    s.w(km.REG_PWR_TIMEOUT, 2593)
+    s.w(km.REG_PWR_CTRL, 1)
+    s.sync()
+    s.wait(826)
+    s.w(km.REG_PWR_TIMEOUT, 126, background=True)
+    s.emit("req", 0)
+    s.until(km.REG_PWR_STATUS, PWR_FAULT | PWR_POWERED | PWR_STATE_MASK, PWR_FAULT, polls=8)
+    s.pwr_fault = True
+    s.irq()
+    s.w(km.REG_PWR_CTRL, 0)
+    s.w(km.REG_PWR_STATUS, PWR_FAULT)
+    s.sync()
+    s.irq()
+    s.label("")
     s.emit("pmic", 4, 4, 0, 0)
     s.w(km.REG_PWR_TIMEOUT, km.PWR_TIMEOUT_RESET)
     s.power_on()

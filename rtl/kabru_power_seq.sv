@@ -78,10 +78,11 @@ module kabru_power_seq
           state_next = PWR_WAIT_ACK_HIGH;
       end
       PWR_WAIT_ACK_HIGH: begin
+        // PWR_TIMEOUT can be lowered below the count while the wait runs
         count_next = count_q + 16'd1;
         if (ack_sync) begin
           state_next = PWR_CLOCK_ON;
-        end else if (count_q == pwr_timeout) begin
+        end else if (count_q >= pwr_timeout) begin
           state_next = PWR_OFF;
           timeout_fault = 1'b1;
         end

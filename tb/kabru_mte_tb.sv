@@ -536,6 +536,7 @@ module kabru_mte_tb;
   logic [15:0] timeout_at_rise;
   longint     req_rise = 0;
   bit         req_clean = 0;        // since pwr_mac_req rose: acknowledge low, no reset, no scan
+  bit         req_waiting = 0;      // the same, whatever PWR_TIMEOUT writes came since
   bit         irq_armed = 0;
   logic       irq_level = 1'b0;
   longint     timeouts_checked = 0;
@@ -563,10 +564,24 @@ module kabru_mte_tb;
       if (pwr_mac_req && !req_before) begin
         req_rise = cycle;
         req_clean = !scan_mode && !pwr_mac_ack;
+        req_waiting = req_clean;
         timeout_at_rise = pwr_timeout;
       end
-      if (pwr_mac_req && (pwr_mac_ack || !rst_n || !rst_cfg_n || scan_mode || pwr_timeout != timeout_at_rise))
+      if (pwr_mac_req && (pwr_mac_ack || !rst_n || !rst_cfg_n || scan_mode || pwr_timeout != timeout_at_rise
+                          || u_axi.writing_word(12'h404)))
         req_clean = 0;
+      if (pwr_mac_req && (pwr_mac_ack || !rst_n || !rst_cfg_n || scan_mode))
+        req_waiting = 0;
+
+      // A PWR_TIMEOUT written below the edges already waited ends the wait at once. The bench sees a write
+      // after its B transfer, a few edges after it has taken effect.
+      if (pwr_mac_req && req_waiting && cycle - req_rise > longint'(pwr_timeout) + 3) begin
+        fail($sformatf("pwr_mac_req still high %0d edges after it rose with no acknowledge, PWR_TIMEOUT is %0d",
+                       cycle - req_rise, pwr_timeout));
+        req_waiting = 0;
+      end
+      if (!pwr_mac_req && req_before && req_waiting && !req_clean)
+        $display("power: acknowledge timeout after %0d edges, PWR_TIMEOUT written during the wait", cycle - req_rise);
       if (!pwr_mac_req && req_before && req_clean) begin
         longint held;
         held = cycle - req_rise;

@@ -63,6 +63,11 @@ module kabru_tb_axi
     return (state != IDLE && current.kind == WRITE) || (queue.size() > 0 && queue[0].kind == WRITE);
   endfunction
 
+  // a write to this word is under way and not yet in written
+  function automatic bit writing_word(logic [11:0] addr);
+    return state != IDLE && current.kind == WRITE && current.addr[11:2] == addr[11:2];
+  endfunction
+
   // Called as the reset pin rises, between two edges, so the held offers end at the next cfg_clk edge.
   function automatic void flush();
     queue.delete();
