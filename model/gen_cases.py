@@ -1593,6 +1593,39 @@ def run_faults():
     s.check_syndrome()
     s.label("")
 
+    # A MAC write whose first beat is taken before a KEY write is finished with the old key. Behind the misses of
+    # a MAC write and a tag-checked read, its second beat waits at the pins until after the KEY writes. The read
+    # of its line behind it must not be taken before the write's response is offered, and it gets INTEGRITY_FAULT
+    # until the old key is written back.
+    s.label("KEY written while the second beat of a MAC write waits at the pins")
+    s.clear_syndrome()
+    s.flush()
+    s.settings(sc=(0, 100), mc=(100, 100, 80, 80), axi=0)
+    data = random.Random(31)
+    tag = s.model.colors(s.model.region_of(tagged[0]), tagged[0])[0]
+    s.q(WRITE, maced[0], 0, bytes(data.getrandbits(8) for _ in range(64)), FULL)
+    s.q(READ, tagged[0], tag)
+    open_write, _ = s.q(WRITE, maced[8], 0, bytes(data.getrandbits(8) for _ in range(64)), FULL)
+    s.wait(20)
+    for i in range(8):
+        s.w(km.REG_KEY + 4 * i, s.key[i] ^ 0x0F0F0F0F, background=True)
+    s.sync()
+    later, _ = s.q(READ, maced[8], 0)
+    s.drain()
+    s.emit("behind", open_write, later)
+    s.q(READ, maced[0], 0)
+    s.drain()
+    s.check_syndrome()
+    s.clear_syndrome()
+    for i in range(8):
+        s.w(km.REG_KEY + 4 * i, s.key[i])
+    s.q(READ, maced[0], 0)
+    s.q(READ, maced[8], 0)
+    s.drain()
+    s.check_syndrome()
+    s.settings()
+    s.label("")
+
     # writes with every strobe clear leave memory unchanged
     for a in (plain[5], tagged[14], deep[6]):
         s.q(WRITE, a, 0xF, s.random_line(), 0)

@@ -101,6 +101,7 @@ module kabru_core
   logic                          lookup_open;
   logic                          write_soon;
   logic                          key_stale;
+  logic                          beat_open;
   logic                          q_valid;
   request_t                      q_req;
   logic                          q_take;
@@ -159,6 +160,7 @@ module kabru_core
     .lookup_open   (lookup_open & order_room),
     .write_soon    (write_soon),
     .key_stale     (key_stale),
+    .beat_open     (beat_open),
     .q_valid       (q_valid),
     .q_req         (q_req),
     .q_take        (q_take),
@@ -728,8 +730,8 @@ module kabru_core
 
   // WORKING KEY
   // The lanes take the key from a copy that follows the KEY registers only in cycles with no MAC request
-  // open, from the request queue to its line-buffer entry. A configuration reset alone or a KEY write
-  // therefore never changes the key of a MAC request in flight.
+  // open, from the pin register and the two-beat assembly to its line-buffer entry. A configuration reset
+  // alone or a KEY write therefore never changes the key of a MAC request in flight.
   logic                          dispatch_busy;
   logic                          mac_active;
   logic                          mac_open;
@@ -737,15 +739,15 @@ module kabru_core
 
   assign mac_active = pipe_mac | (v_valid & v_slot.pay.mac_en) | order_mac | stage_valid & stage_verdict.pay.mac_en
                     | (|st_mac) | dispatch_busy;
-  assign mac_open   = q_valid | mac_active;
+  assign mac_open   = beat_open | q_valid | mac_active;
 
   always_ff @(posedge clk) begin
     if (~mac_open)
       key_work <= mac_key;
   end
 
-  // Acceptance stays closed while the copy differs from the registers, so the copy is loaded once the
-  // open MAC requests are done, and every request accepted after that uses the new key.
+  // Acceptance stays closed while the copy differs from the registers, second beats aside, so the copy is
+  // loaded once the open MAC requests are done, and every request accepted after that uses the new key.
   assign key_stale = (key_work != mac_key);
 
   // MAC DISPATCH

@@ -42,6 +42,7 @@ module kabru_sc_link
   input  logic                   lookup_open,
   input  logic                   write_soon,
   input  logic                   key_stale,
+  output logic                   beat_open,
 
   output logic                   q_valid,
   output request_t               q_req,
@@ -134,6 +135,9 @@ module kabru_sc_link
   // A second beat can reach the pin register at the next edge only while ready is high.
   assign write_quiet = ~(half_next & ready_q);
 
+  // A beat at the pin register, or a write whose second beat is still due, keeps the key copy as it is.
+  assign beat_open   = pin_valid | half;
+
   always_comb begin
     pin_req = '0;
     if (half) begin
@@ -204,18 +208,23 @@ module kabru_sc_link
   // and a request taken at the edge after this one could then miss its six-edge verdict behind it.
   logic                          incoming;
   logic                          incoming_last;
+  logic                          second_slot;
 
   assign alloc_reserve = ready_q & ~half_next;
   assign incoming      = sc_req_valid & alloc_reserve;
   assign incoming_last = sc_req_valid & ready_q
                        & (half_next | ~((sc_req_opcode == OP_WRITE) | (sc_req_opcode == OP_WRITE_TAG)));
 
+  // While the key copy is stale, ready rises for one cycle at a time while a second beat is due. The write
+  // whose first beat was taken then completes under the old key, and no beat after it is taken.
+  assign second_slot   = half & ~pin_valid & ~ready_q;
+
   always_ff @(posedge clk) begin
     if (rst)
       ready_q <= 1'b0;
     else
       ready_q <= (alloc_two & ~(incoming & stream_open) | alloc_one & ~incoming & ~stream_open)
-               & (count_next == 3'd0) & lookup_open & ~(incoming_last & write_soon) & ~key_stale
+               & (count_next == 3'd0) & lookup_open & ~(incoming_last & write_soon) & (~key_stale | second_slot)
                & ~disp_soon & ~result_hold;
   end
 

@@ -1036,6 +1036,21 @@ module kabru_mte_tb;
           $display("spacing: responses %0d..%0d, %0d of %0d intervals not %0d edges", first, last, wrong,
                    last - first, period);
         end
+        "behind": begin
+          // A line-buffer entry is freed once its response has left the response order, and with sc_rsp_ready
+          // held high the response is offered at the next edge. Acceptance reopens at least one edge after the
+          // entry is freed, so a request held out until then is accepted after the offer.
+          int ahead;
+          int behind;
+          void'($sscanf(line, "%s %d %d", command, ahead, behind));
+          wait_drained("behind");
+          if (u_sc.accept_first[behind] <= response_offer[ahead])
+            fail($sformatf("request %0d accepted at cycle %0d, before request %0d had left its line-buffer entry (response offered at cycle %0d)",
+                           behind, u_sc.accept_first[behind], ahead, response_offer[ahead]));
+          else
+            $display("request %0d accepted %0d edges after the response of request %0d was offered", behind,
+                     u_sc.accept_first[behind] - response_offer[ahead], ahead);
+        end
         "span": begin
           string name;
           int    first;
