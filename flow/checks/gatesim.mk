@@ -1,7 +1,7 @@
 # GATE-LEVEL SIMULATION
 # Scan shift, reset from an unknown state and the lane power cycle, each on both final netlists with
-# the partition's netlist in place of u_mac. Icarus runs all three, and GATESIM_MACROS=hold runs them
-# with holding SRAM models.
+# the partition's netlist in place of u_mac. Icarus runs all three, once with SRAM models of the kit's
+# semantics and once with models that hold their read data.
 GATESIM_DIR         ?= $(BUILD_DIR)/gatesim
 GATESIM_TOP_NETLIST ?= $(TOP_RESULTS)/6_final.v
 GATESIM_MAC_NETLIST ?= $(MAC_RESULTS)/6_final.v
@@ -18,9 +18,11 @@ GATESIM_NETLISTS     = --top-netlist $(GATESIM_TOP_NETLIST) --mac-netlist $(GATE
 GATESIM_SCAN_OUT ?= --scan-out-free
 
 OWN_CHECKS    += check-scan-shift check-reset-x check-power-cycle
+OWN_CHECKS    += check-scan-shift-hold check-reset-x-hold check-power-cycle-hold
 OWN_SELFTESTS += check-scan-shift-selftest check-reset-x-selftest check-power-cycle-selftest
 
 .PHONY: check-scan-shift check-reset-x check-power-cycle
+.PHONY: check-scan-shift-hold check-reset-x-hold check-power-cycle-hold
 .PHONY: check-scan-shift-selftest check-reset-x-selftest check-power-cycle-selftest
 
 check-scan-shift:
@@ -32,6 +34,10 @@ check-reset-x:
 
 check-power-cycle:
 	python3 -B scripts/power_cycle_sim.py $(GATESIM_NETLISTS) $(GATESIM_SCAN_OUT) --build $(GATESIM_DIR)/power
+
+# HOLDING SRAM MODELS
+check-scan-shift-hold check-reset-x-hold check-power-cycle-hold: %-hold:
+	$(MAKE) --no-print-directory $* GATESIM_MACROS=hold GATESIM_DIR=$(GATESIM_DIR)/hold
 
 # SELF-TESTS
 # Each runs its check on a netlist copy with one defect and passes only on the expected failure.
