@@ -169,7 +169,8 @@ the cycle before, and ready is low after a cycle in which
 - a last beat can be taken at this edge while a color update in cycle 1 or a commit entering cycle 2 will
   write its row at the edge after next, because the request that this beat completes could then wait in its
   cycle 1 and hold the request taken behind it twice,
-- the working key differs from the KEY registers, except every other cycle while a second beat is due (see `MAC lanes`_).
+- the working key differs from the KEY registers, except every other cycle while a second beat is due (see
+  `MAC lanes`_).
 
 The lane result slot closes acceptance on its own terms (see `Lane result slot`_). A request taken at the edge
 before ready falls can find one slot ahead of it for one extra cycle, the second lookup of a request with both
@@ -337,9 +338,9 @@ Each lane computes one MAC in 66 cycles.
 
 The chaining input is formed from a working copy of the key in the ``clk`` domain, and not from the KEY
 registers. The copy is loaded from the registers in every cycle in which no request waits at the pin register
-or in the request queue, whose kind is not known before region match, no write waits for its second beat, and no MAC request is in the lookup, the
-retry queue, the verdict register, the reorder stage, the verdict stage, a line-buffer entry, the dispatch queue
-or a lane pass.
+or in the request queue, whose kind is not known before region match, no write waits for its second beat, and
+no MAC request is in the lookup, the retry queue, the verdict register, the reorder stage, the verdict stage, a
+line-buffer entry, the dispatch queue or a lane pass.
 Acceptance is closed while the copy differs from the registers, so after a KEY write the open MAC requests
 finish with the old key, the copy is then loaded, and every request accepted after that uses the new key. Under
 sustained MAC traffic a KEY write therefore stalls acceptance for up to about 70 cycles. A ``rst_cfg_n`` reset
