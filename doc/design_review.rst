@@ -10,7 +10,8 @@ reviewed again by a reviewer who had only the requirements, the specification an
 that review's findings. T1 is the timing revision that followed the detailed route of the closure RTL, and its
 change was reviewed in the same way, which gave D1 to D6. T2 is the timing revision that followed release 1.0,
 and the same kind of review of its first form gave E1 and E2. Its revised form, with one write bus, was not
-reviewed again, and rests on the proofs and runs in its row. The fixes are written into the kabru-mte specification and the
+reviewed again, and rests on the proofs and runs in its row. K1 to K4 are faults of the RTL after release 1.0,
+each shown at the ports with legal input. The fixes are written into the kabru-mte specification and the
 kabru-mte interface note. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -493,6 +494,39 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - low
      - both texts describe the revised T2, and the floorplan section says why a bus for each pair was dropped
      - none needed
+   * - K1
+     - with 15 requests awaiting their response, a line write that started in the ``ISSUE_BEAT1`` cycle of the
+       write before it took a 17th route at its second beat, since the count did not yet hold the route pushed
+       in that cycle (14 READs awaiting a 300-cycle latency, then three WRITEs held by ``mc_req_ready``)
+     - high
+     - a write start in that cycle needs a second free route, or a write response's last beat waiting in the
+       response register, whose pop frees one in the same cycle. Both streams keep 2 cycles per line up to a
+       memory latency of 28 edges
+     - the memory-controller model checks at most 16 awaiting requests in every run; run tag's held-writes case;
+       run bench-rates-2
+   * - K2
+     - after a KEY write the key copy loaded while an older MAC write waited at the pins for its second beat, so
+       that write was hashed under the new key and a new request was accepted before it left its entry
+     - high
+     - a write whose first beat is taken counts as an open MAC request, and while the copy is stale the ready
+       register rises only for that second beat
+     - run faults: the case of W0, R1 and W2 with the KEY write, read back under both keys and checked in memory
+   * - K3
+     - write-back beats, line-write beats and response beats took SRAM read data one or more cycles after the
+       read, while the kit's macros give it only in the cycle after a read (the unknown output in idle cycles
+       and the old row in a write cycle), so flushes, write-backs and back-pressured traffic carried wrong data
+     - high
+     - each such beat reads its row again in every cycle that it waits, so the output is always that of the
+       previous cycle's read, and no client holds a macro against others. A MAC or null lookup reads no data
+       row in cycle 3
+     - the bench, sign-off's gate-level runs and mutants with SRAM models of the kit's semantics, and every bench
+       run with holding models (``make check-bench-hold``); run tag's macro-output cases
+   * - K4
+     - PWR_TIMEOUT lowered below the count during WAIT_ACK_HIGH was met only after the 16-bit count wrapped
+       (65,663 cycles for a value of 126)
+     - medium
+     - the wait ends once the count is equal to or greater than PWR_TIMEOUT
+     - run power: PWR_TIMEOUT written from 2,593 to 126 during the wait, and a bench bound on every wait
 
 The resolution of the second review answered its cases 1 and 2. The other three are answered here.
 
