@@ -320,7 +320,8 @@ module kabru_mc_link
 
     case (state)
       ISSUE_META: begin
-        if (space & (~meta_req_last | route_space)) begin
+        // A write-back's first beat waits for a free route too, so mc_req_valid stays low while 16 await
+        if (space & route_space) begin
           meta_req_take   = meta_req_valid;
           push            = meta_req_valid;
           push_write      = meta_req_write;
