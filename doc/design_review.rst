@@ -11,7 +11,7 @@ that review's findings. T1 is the timing revision that followed the detailed rou
 change was reviewed in the same way, which gave D1 to D6. T2 is the timing revision that followed release 1.0,
 and the same kind of review of its first form gave E1 and E2. Its revised form, with one write bus, was not
 reviewed again, and rests on the proofs and runs in its row. K1 to K4 are faults of the RTL after release 1.0,
-each shown at the ports with legal input. The fixes are written into the kabru-mte specification and the
+each shown at the ports with legal input. Their mends were reviewed in the same way, which gave G1 and G2. The fixes are written into the kabru-mte specification and the
 kabru-mte interface note. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
@@ -527,6 +527,19 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - medium
      - the wait ends once the count is equal to or greater than PWR_TIMEOUT
      - run power: PWR_TIMEOUT written from 2,593 to 126 during the wait, and a bench bound on every wait
+   * - G1
+     - after ``rst_cfg_n`` alone, ``sc_req_ready`` rose for the second beat of a MAC write taken before the reset
+       while the key copy still held the old key, which the interface's reset table forbade. The write is then
+       answered as an unchecked write, so no data is lost
+     - low
+     - the reset table names the exception, a single cycle for such a second beat
+     - none needed
+   * - G2
+     - with 16 requests awaiting their response, the first beat of a metadata write-back was offered, since only
+       its last beat needed a free route (16 READs at a 300-cycle latency, then a miss on a dirty victim)
+     - low
+     - both beats of a write-back need a free route, and the interface says when a request awaits its response
+     - the memory-controller model counts a request from its first beat, and run tag's write-back case
 
 The resolution of the second review answered its cases 1 and 2. The other three are answered here.
 

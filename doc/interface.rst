@@ -805,7 +805,8 @@ pin falls, before the synchronizer has caught up.
        ``cfg_irq`` falls. Requests already past their region match finish with the settings that they saw
        there, and every open MAC request keeps the key that it was accepted under. If the key was not zero,
        ``sc_req_ready`` stays low from the register reset until the lanes' key copy has been cleared, as after a
-       KEY write. The ``clk`` domain is otherwise untouched
+       KEY write, apart from single cycles that take the second beat of a write whose first beat was taken
+       before. The ``clk`` domain is otherwise untouched
      - ``cfg_awready``, ``cfg_wready``, ``cfg_bvalid``, ``cfg_arready``, ``cfg_rvalid``
 
 - At power-up both resets must be asserted together for at least 8 ``clk`` cycles with ``clk`` running.
