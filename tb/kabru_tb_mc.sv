@@ -30,7 +30,9 @@ module kabru_tb_mc (
   int           writes [logic [33:0]];
   response_t    queue [$];
   int           faults = 0;
-  bit           over_limit = 0;   // more requests await their response than the link allows
+  int           awaiting;
+  bit           offered_at_limit = 0;   // a new request offered while 16 await their response
+  bit           over_limit = 0;         // more requests await their response than the link allows
 
   int ready_pct = 100;
   bit trace = 0;
@@ -74,6 +76,7 @@ module kabru_tb_mc (
     offering = 0;
     offer_beat = 0;
     last_ready_at = 0;
+    offered_at_limit = 0;
     over_limit = 0;
     if (reload) begin
       memory.delete();
@@ -107,6 +110,22 @@ module kabru_tb_mc (
       mc_rsp_data  <= random_beat();
       mc_rsp_last  <= 1'($urandom);
     end else begin
+      // AWAITING RESPONSES
+      // A request awaits its response from the transfer of its first beat to that of its response's last
+      // beat, so an open write counts beside the queue. The count is the one that stood in the cycle ending here.
+      awaiting = queue.size() + int'(write_open);
+      if (mc_req_valid && !write_open && awaiting >= 16) begin
+        if (!offered_at_limit)
+          complain($sformatf("mc_req_valid high for a new request to %h while %0d requests await their response",
+                             mc_req_addr, awaiting));
+        offered_at_limit = 1;
+      end else begin
+        offered_at_limit = 0;
+      end
+      if (awaiting > 16 && !over_limit)
+        complain($sformatf("%0d requests await their response, at most 16 allowed", awaiting));
+      over_limit = awaiting > 16;
+
       // REQUESTS
       if (mc_req_valid && mc_req_ready) begin
         int latency;
@@ -206,12 +225,6 @@ module kabru_tb_mc (
         mc_rsp_data  <= random_beat();
         mc_rsp_last  <= 1'($urandom);
       end
-
-      // AWAITING RESPONSES
-      // A request waits in the queue from the transfer of its last beat to that of its response's last beat.
-      if (queue.size() > 16 && !over_limit)
-        complain($sformatf("%0d requests await their response, at most 16 allowed", queue.size()));
-      over_limit = queue.size() > 16;
     end
   end
 
