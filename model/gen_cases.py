@@ -614,7 +614,31 @@ def run_tag():
     s.memcheck()
 
     macro_output_cases(s)
+    write_back_behind_awaiting_reads(s)
     return s
+
+
+def write_back_behind_awaiting_reads(s):
+    # Color lines 128 KiB of data apart share a metadata set, so four TAG_WRITEs fill its ways with dirty lines
+    # and the fifth line's fill must write one back first. With 16 reads awaiting their data, the write-back's
+    # first beat may not be offered until a response has come back.
+    s.label("16 READs awaiting a 300-cycle memory latency, then a TAG_READ miss on a dirty victim")
+    dirty = [lineaddr(0, 0x1000 + 0x20000 * i) for i in range(5)]
+    reads = pool(0, 16, start=0x1800)
+    s.flush()
+    s.fill(dirty + reads, colors=lambda a, g: 9)
+    for a in dirty[:4]:
+        s.q(TAG_WRITE, a, 0, bytes([s.rng.getrandbits(8), s.rng.getrandbits(8)]) + bytes(62), 0xF)
+    warm(s, reads)
+    s.emit("mc", 100, 100, 300, 300)
+    for a in reads:
+        s.q(READ, a, 9)
+    s.wait(40)
+    s.q(TAG_READ, dirty[4], 0)
+    s.drain()
+    s.emit("mc", 100, 100, 12, 12)
+    s.label("")
+    s.memcheck()
 
 
 def macro_output_cases(s):
