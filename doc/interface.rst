@@ -455,7 +455,9 @@ The block issues these requests:
   at a time, and write-backs one after another without waiting for their responses, the write-back of a victim
   ahead of the fill that replaces it.
 
-``mc_req_strb`` is 0 on every read, fills included. At most 16 requests await their response at any time.
+``mc_req_strb`` is 0 on every read, fills included. At most 16 requests await their response at any time. A
+request awaits its response from the transfer of its first beat to the transfer of its response's last beat, and
+``mc_req_valid`` stays low for the first beat of a new request while 16 await.
 
 The response to the system cache of a write outside MAC regions leaves once its memory write has been issued,
 which means that its second beat has entered the memory-controller request pin register or the skid register
