@@ -615,6 +615,7 @@ def run_tag():
 
     macro_output_cases(s)
     write_back_behind_awaiting_reads(s)
+    writes_behind_awaiting_writes(s)
     return s
 
 
@@ -635,6 +636,22 @@ def write_back_behind_awaiting_reads(s):
         s.q(READ, a, 9)
     s.wait(40)
     s.q(TAG_READ, dirty[4], 0)
+    s.drain()
+    s.emit("mc", 100, 100, 12, 12)
+    s.label("")
+    s.memcheck()
+
+
+def writes_behind_awaiting_writes(s):
+    # A WRITE stream at a long latency fills the routes with write responses. With 15 open, a write may start in
+    # the last beat of the one before it only once a write response's last beat is at hand to free a route.
+    s.label("20 line WRITEs back to back at a 300-cycle memory latency")
+    lines = pool(0, 20, start=0x3000)
+    s.fill(lines, colors=lambda a, g: 5)
+    warm(s, lines)
+    s.emit("mc", 100, 100, 300, 300)
+    for a in lines:
+        s.q(WRITE, a, 5, s.random_line(), FULL)
     s.drain()
     s.emit("mc", 100, 100, 12, 12)
     s.label("")
