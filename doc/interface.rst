@@ -569,7 +569,8 @@ before request B. *Same line* means the same 64-byte data line.
      - a KEY register is written while MAC requests are open
      - a MAC request accepted before the KEY write is committed uses the old key, one accepted after its B transfer
        the new key, and one accepted between them either. Acceptance stops from the write until every MAC
-       request accepted before it has left the request queue, the lookup and its line-buffer entry, and the
+       request accepted before it has left the request queue and the lookup, each of them that passed its tag
+       check with the lanes powered has left its line-buffer entry unless a power fault ended it, and the
        lanes' key copy has taken the new key
    * - syndrome
      - a fault is reported in the cycle in which software clears the syndrome

@@ -339,8 +339,9 @@ Each lane computes one MAC in 66 cycles.
 The chaining input is formed from a working copy of the key in the ``clk`` domain, and not from the KEY
 registers. The copy is loaded from the registers in every cycle in which no request waits at the pin register
 or in the request queue, whose kind is not known before region match, no write waits for its second beat, and
-no MAC request is in the lookup, the retry queue, the verdict register, the reorder stage, the verdict stage, a
-line-buffer entry, the dispatch queue or a lane pass.
+no MAC request is in the lookup, the retry queue, the verdict register, the reorder stage or the verdict stage,
+and none with an OKAY verdict that no power fault has ended is in a line-buffer entry, the dispatch queue or a
+lane pass.
 Acceptance is closed while the copy differs from the registers, so after a KEY write the open MAC requests
 finish with the old key, the copy is then loaded, and every request accepted after that uses the new key. Under
 sustained MAC traffic a KEY write therefore stalls acceptance for up to about 70 cycles. A ``rst_cfg_n`` reset
