@@ -1060,6 +1060,9 @@ def run_resets():
     return s
 
 
+DROP_FIRST, DROP_LAST = 80, 130
+
+
 def run_power():
     s = Script("power", "power-down and power-up in traffic, acknowledge faults, rst_n while on", 15)
     maced = pool(1, 16, stride=64)
@@ -1408,6 +1411,43 @@ def run_power():
         for a in held:
             s.q(READ, a, 0)
         s.drain()
+    s.label("")
+
+    # Sixteen tag-checked READs await their memory data 300 cycles away, so the full MAC write behind them waits
+    # for its memory write while its MAC is computed and committed in the metadata cache. The acknowledge falls
+    # at each cycle around that commit. The write is answered OKAY with its MAC stored, or INTEGRITY_FAULT with
+    # neither its memory write nor its MAC, and a READ of its line after the power cycle must agree with it.
+    s.label("acknowledge falls in the cycles of a MAC write's commit")
+    s.settings(sc=(0, 100), mc=(100, 100, 300, 300), axi=0, pmic=(4, 4, 0, 0))
+    awaiting = pool(0, 16, stride=256, start=0x9000)
+    s.fill(awaiting, colors=lambda a, g: (a >> 8) & 0xF)
+    warm(s, maced + awaiting)
+    for d in range(DROP_FIRST, DROP_LAST + 1):
+        target = maced[d % 16]
+        s.drain()
+        s.sync()
+        s.emit("pmic", 4, 4, d, 0)
+        for a in awaiting:
+            s.q(READ, a, s.good_tag(a))
+        s.q(WRITE, target, 0, s.random_line(), FULL, race=True)
+        for m in s.models():
+            m.powered = False
+        s.drain()
+        s.until(km.REG_PWR_STATUS, PWR_FAULT, PWR_FAULT)
+        s.pwr_fault = True
+        s.check_syndrome()
+        s.clear_syndrome()
+        s.w(km.REG_PWR_CTRL, 0)
+        s.until(km.REG_PWR_STATUS, PWR_STATE_MASK, 0)
+        s.w(km.REG_PWR_STATUS, PWR_FAULT)
+        s.pwr_fault = False
+        s.emit("pmic", 4, 4, 0, 0)
+        s.power_on()
+        s.q(READ, target, 0)
+        s.q(WRITE, target, 0, s.random_line(), FULL)
+        s.drain()
+        s.clear_syndrome()
+        s.merge()
     s.label("")
     s.memcheck()
     return s

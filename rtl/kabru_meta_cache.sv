@@ -139,6 +139,7 @@ module kabru_meta_cache
   logic [2:0]                    bypass_next_macro;
   logic [5:0]                    bypass_next_set;
   logic                          r3_update;
+  logic                          r4_abort;
   logic [5:0]                    r3_set;
 
   // CYCLE 2 TAG COMPARE
@@ -168,8 +169,12 @@ module kabru_meta_cache
   logic                          res_bypass;
   logic                          res_collide;
 
-  assign r3_update = r3_valid & ((r3.kind == SLOT_COLOR) & r3.update | r3_result & r3_res.commit);
-  assign bypass_next_valid = r3_update | bypass_valid;
+  // A MAC commit that meets the abort pulse in cycle 3 or 4 is answered INTEGRITY_FAULT, so it must leave no
+  // MAC behind: in cycle 3 it makes no update, and in cycle 4 its macro write is held off and the bypass row,
+  // which holds its new row, is no longer read.
+  assign r3_update = r3_valid & ((r3.kind == SLOT_COLOR) & r3.update | r3_result & r3_res.commit & ~mac_abort);
+  assign r4_abort  = r4_write & r4_result & mac_abort;
+  assign bypass_next_valid = r3_update | bypass_valid & ~r4_abort;
   assign bypass_next_macro = r3_update ? r3_macro : bypass_macro;
   assign bypass_next_set   = r3_update ? r3_set : bypass_set;
 
@@ -575,8 +580,8 @@ module kabru_meta_cache
       data_addr[m]  = r4.set;
       data_wdata[m] = write_bus;
       if (r4_write & (r4_macro == 3'(m))) begin
-        data_ce[m] = 1'b1;
-        data_we[m] = 1'b1;
+        data_ce[m] = ~r4_abort;
+        data_we[m] = ~r4_abort;
       end else if ((state == FILL_WAIT) & fill_valid & fill_write_ok & (fsm_macro == 3'(m))) begin
         data_ce[m]    = 1'b1;
         data_we[m]    = 1'b1;
@@ -691,7 +696,7 @@ module kabru_meta_cache
   end
 
   // PIPELINE ADVANCE
-  assign r4_write_next = r3_update & ~(mac_abort & r3_result);
+  assign r4_write_next = r3_update;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -779,6 +784,8 @@ module kabru_meta_cache
         if ((bypass_set == miss_set) & (bypass_macro[2:1] == choice))
           bypass_valid <= 1'b0;
       end
+      if (r4_abort)
+        bypass_valid <= 1'b0;
       if (state == FILL_TAG)
         valid_q[miss_set][victim] <= 1'b1;
       if ((state == WB_BEAT1) & meta_req_take & flushing)
