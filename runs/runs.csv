@@ -117,3 +117,12 @@ top-route-11,kabru_mte,5_1_grt,,,,643,,,,f8b0765,stopped after 40 extra iteratio
 ci-28,kabru_mte,3_3_place_gp,,,,,,,,a7930d1,.ci/run from a fresh clone with an empty HOME in 19.5 min beside top-route-12's placement: every step passed
 top-route-12,kabru_mte,4_1_cts,-17.70,,,,,,72961,e96aaa5,revised T2 with the clock gates placed by script: the tree's repair ended at -17.7 on a path into sc_req_ready; mean clk register arrival 338.3 ps (release-1 283.6) with 22 delay buffers and a cfg_clk branch of three levels
 top-route-12,kabru_mte,4_1_cts,,,,,,,72961,0ce458b,second start with the gates left to the placer: placement +21.15; the same tree (338.3 ps mean arrival; 22 delay buffers); the repair started at -186.7 on 752 endpoints and ended with the session
+mac-signoff-4,kabru_mac,signoff,119.01,,9.94,,0,5756,37213,0ce458b,the partition rebuilt from an empty build folder on a new machine (make views-final-mac at 8 threads) and signed off with make signoff-mac: SIGNOFF PASS 27 passed; runs/signoff.csv unchanged
+top-route-13,kabru_mte,3_place,13.74,,,,,,73332,f6c6644,the mends K1 to K4 with the clock gates placed by script: 54.9% by the plan's count at the floorplan
+top-route-13,kabru_mte,4_1_cts,0.00,,10.00,,,,73332,f6c6644,no delay buffers and a cfg_clk branch of two levels; mean clk register arrival 292.7 ps; the tree's repair from -85.6 on 453 endpoints; 3304 hold buffers
+top-route-13,kabru_mte,5_1_grt,,,,4,,,73332,f6c6644,ended with the session in global route after 39 extra iterations: 1147 overflowed gcells after 5 and 4 after 35; superseded by a15a8ff
+top-route-14,kabru_mte,3_place,22.73,,,,,,73241,a15a8ff,the mends K1 to K4 and G2: 55.0% by the plan's count at the floorplan
+top-route-14,kabru_mte,4_1_cts,0.06,,10.00,,,,73241,a15a8ff,no delay buffers; mean clk register arrival 303.7 ps; 4011 hold buffers
+top-route-14,kabru_mte,5_1_grt,0.19,,8.56,0,,,,a15a8ff,no overflow after 21 extra iterations (745 after 5); the step took 53 min
+top-route-14,kabru_mte,5_2_route,-76.15,,-6.45,,11,,,a15a8ff,extracted wires before any ECO: hold +1.73 in func at FF and -6.45 in scan_shift at FF; 39 slew violations; ended with the session in the first ECO round's reroute
+ci-30,kabru_mte,3_3_place_gp,,,,,,,,71aba25,.ci/run from a fresh clone with an empty HOME in 23.9 min beside top-route-14's global route: every step passed
