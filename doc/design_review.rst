@@ -10,9 +10,10 @@ reviewed again by a reviewer who had only the requirements, the specification an
 that review's findings. T1 is the timing revision that followed the detailed route of the closure RTL, and its
 change was reviewed in the same way, which gave D1 to D6. T2 is the timing revision that followed release 1.0,
 and the same kind of review of its first form gave E1 and E2. Its revised form, with one write bus, was not
-reviewed again, and rests on the proofs and runs in its row. K1 to K4 are faults of the RTL after release 1.0,
-each shown at the ports with legal input. Their mends were reviewed in the same way, which gave G1 and G2. The fixes are written into the kabru-mte specification and the
-kabru-mte interface note. Bench runs are named by their ``+test`` argument.
+reviewed again, and rests on the proofs and runs in its row. K1 to K5 are faults of the RTL after release 1.0,
+each shown at the ports with legal input. The mends of K1 to K4 were reviewed in the same way, which gave G1 and
+G2; the mend of K5 was not reviewed. The fixes are written into the kabru-mte specification and the kabru-mte
+interface note. Bench runs are named by their ``+test`` argument.
 
 .. list-table::
    :header-rows: 1
@@ -527,6 +528,17 @@ kabru-mte interface note. Bench runs are named by their ``+test`` argument.
      - medium
      - the wait ends once the count is equal to or greater than PWR_TIMEOUT
      - run power: PWR_TIMEOUT written from 2,593 to 126 during the wait, and a bench bound on every wait
+   * - K5
+     - a power fault in cycle 3 or 4 of a MAC commit in the metadata cache: the write was answered
+       INTEGRITY_FAULT without its memory write, but its MAC stayed in the bypass row or was written into the
+       data macro, so a later READ of the line gave INTEGRITY_FAULT, or OKAY again once the bypass row was
+       replaced (16 READs awaiting a 300-cycle latency, a full MAC write behind them, the acknowledge falling 79
+       or 80 cycles after its acceptance)
+     - high
+     - an aborted commit makes no update in cycle 3, and in cycle 4 its macro write is held off and the bypass
+       row is no longer read
+     - run power: the acknowledge falls at each of 51 cycles around the commit, and the READ after the power
+       cycle must agree with the write's answer
    * - G1
      - after ``rst_cfg_n`` alone, ``sc_req_ready`` rose for the second beat of a MAC write taken before the reset
        while the key copy still held the old key, which the interface's reset table forbade. The write is then

@@ -152,7 +152,8 @@ verdict bound and the line rates as they were.
   is being written in the cycle in which it would be read.
 - A lane result passes cycles 1 to 3 like a lookup, in a slot that acceptance keeps free (see `Lane result
   slot`_), so it never takes a cycle from a lookup. A commit writes its row at the end of its cycle 3, as a
-  color update does, and uses the same bypass register and wait.
+  color update does, and uses the same bypass register and wait. An abort in its cycle 2 or 3 cancels it whole:
+  its row does not enter the bypass register, or is no longer read from it, and is not written into the macro.
 
 Acceptance and the verdict bound
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
