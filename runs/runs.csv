@@ -126,3 +126,6 @@ top-route-14,kabru_mte,4_1_cts,0.06,,10.00,,,,73241,a15a8ff,no delay buffers; me
 top-route-14,kabru_mte,5_1_grt,0.19,,8.56,0,,,,a15a8ff,no overflow after 21 extra iterations (745 after 5); the step took 53 min
 top-route-14,kabru_mte,5_2_route,-76.15,,-6.45,,11,,,a15a8ff,extracted wires before any ECO: hold +1.73 in func at FF and -6.45 in scan_shift at FF; 39 slew violations; ended with the session in the first ECO round's reroute
 ci-30,kabru_mte,3_3_place_gp,,,,,,,,71aba25,.ci/run from a fresh clone with an empty HOME in 23.9 min beside top-route-14's global route: every step passed
+ci-31,kabru_mte,3_3_place_gp,,,,,,,,8674c95,.ci/run from a fresh clone with an empty HOME in 21.4 min beside top-route-15's synthesis and placement: failed at the floorplan check only, since the pending utilization row still gave 55.0% where a2e5d94 gives 54.9%; bench, coverage, mutants, verdict and selftests passed
+top-route-15,kabru_mte,3_place,16.76,,,,,,73382,a2e5d94,the tree's RTL (T2 and the mends K1 to K5 and G2): 54.9% by the plan's count at the floorplan
+top-route-15,kabru_mte,4_1_cts,3.07,,4.16,,,,73382,a2e5d94,no delay buffers; mean partition register arrival 293.7 ps; 3322 hold buffers

@@ -1,0 +1,20 @@
+top-route-15: the layout of the tree's RTL
+==========================================
+
+The top is built from synthesis at commit a2e5d94, the RTL in the tree (the timing revision T2, the mends K1 to
+K5 and G2 of design review), on the partition of mac-signoff-4 (release 1.0's ``kabru_mac``, whose RTL and flow
+have not changed since), at 12 threads, with ``make build-top`` in a build folder of its own.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - synthesis
+     - 73,382 cells; 54.9% by the plan's count at the floorplan (the floorplan check of ci-31 on the same RTL)
+   * - placement
+     - +16.76 ps setup; clock gates at (26.908, 63.984) and (112.539, 180.807) um
+   * - clock tree
+     - no delay buffers from latency balancing; mean partition register arrival 293.7 ps (the partition's
+       clock pin targeted at 125.0 ps, the lane clock root at 122.3 ps); +3.07 ps setup and +4.16 ps hold after
+       the step's repair, 3,322 hold buffers
