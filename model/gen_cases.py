@@ -2184,6 +2184,22 @@ def run_verdict():
         # A line touched while the flush was open may have been looked up before it and emptied by it.
         s.meta.clear()
         s.drain()
+
+    # Two color updates of one row are taken back to back behind a write with both enables that fails its tag
+    # check, and a tag fault follows them, all on one data macro. Every older response leaves by the ninth edge
+    # after the tag fault, so the pins time it against the verdict bound.
+    s.label("a tag fault behind back-to-back color updates of one row, behind a tag-faulted write with both enables")
+    s.flush()
+    warm(s, rows + picks[:4])
+    for i in range(8):
+        a, b, c = rows[i], rows[(i + 3) % 8], rows[(i + 5) % 8]
+        write = picks[i % min(4, len(picks))]
+        s.q(WRITE, write, s.good_tag(write) ^ 1, bytes(64), FULL)
+        s.q(TAG_WRITE, a, 0, colors_of((a >> 6) & 0xF), 0xF, verdict=True)
+        s.q(TAG_WRITE, b, 0, colors_of((b >> 6) & 0xF), 0xF, verdict=True)
+        s.q(TAG_WRITE, b, 0, colors_of((b >> 6) & 0xF), 0xF, verdict=True)
+        s.q(READ, c, s.good_tag(c) ^ 1, verdict=True)
+        s.drain()
     s.label("")
     s.check_syndrome()
     s.clear_syndrome()

@@ -14,9 +14,11 @@ module kabru_mte_tb;
   // A request whose color lookup hits has its verdict registered by the sixth edge after acceptance. When it
   // needs no memory access, one edge more puts it in request order, one more in the response queue and one
   // more in the sc_rsp pin register, so with no older response pending and sc_rsp_ready high its valid is up
-  // in the cycle after the ninth edge and is sampled by the tenth. Behind an older response the pins bound
-  // nothing but the order, so the verdict bound itself is asserted inside the design, by the checker in
-  // tb/bound/.
+  // in the cycle after the ninth edge and is sampled by the tenth. An older response whose last beat is taken
+  // by the ninth edge is no longer pending there, because the pin register loads the next response at the
+  // edge of that transfer, so the bound holds behind it as well. Behind an older response that is still
+  // pending after the ninth edge the pins bound nothing but the order, so the verdict bound itself is asserted
+  // inside the design, by the checker in tb/bound/.
   localparam int VERDICT_BOUND = 10;
 
   // With nothing older in the block the response is high from the seventh edge, so it is sampled at the
@@ -182,9 +184,10 @@ module kabru_mte_tb;
       foreach (probe_latency[i])
         if (probe_latency[i] != 0)
           counts = {counts, $sformatf(" %0d:%0d", i, probe_latency[i])};
-      $display("timed responses with no older response pending, first seen valid N edges after acceptance, N:count%s",
+      $display("timed responses with no older response pending after the ninth edge, first seen valid N edges after acceptance, N:count%s",
                counts.len() > 0 ? counts : " none");
-      $display("timed responses behind an older response, which the pins do not bound: %0d", probes_behind);
+      $display("timed responses behind an older response pending after the ninth edge, which the pins do not bound: %0d",
+               probes_behind);
     end
     if (total == 0) begin
       $display("BENCH PASS");
@@ -283,12 +286,12 @@ module kabru_mte_tb;
       if ((want.flags & FLAG_VERDICT) != 0) begin
         longint latency;
         latency = got.first_valid - u_sc.accept_first[got.seq];
-        if (got.previous_done > u_sc.accept_first[got.seq]) begin
+        if (got.previous_done >= u_sc.accept_first[got.seq] + VERDICT_BOUND) begin
           probes_behind++;
         end else begin
           probe_latency[latency > 15 ? 15 : latency]++;
           if (latency > VERDICT_BOUND)
-            fail($sformatf("request %0d (opcode %0d, %h) on a metadata hit with no older response pending offered its response %0d edges after acceptance, bound %0d",
+            fail($sformatf("request %0d (opcode %0d, %h) on a metadata hit with no older response pending after the ninth edge offered its response %0d edges after acceptance, bound %0d",
                            want.seq, want.opcode, want.addr, latency, VERDICT_BOUND));
           else if (latency < VERDICT_ALONE || (want.flags & FLAG_ALONE) != 0 && latency != VERDICT_ALONE)
             fail($sformatf("request %0d (opcode %0d, %h) on a metadata hit with nothing older in the block offered its response %0d edges after acceptance, expected %0d",
@@ -368,7 +371,7 @@ module kabru_mte_tb;
 
   int request_tags [int];
   int probe_latency [16];     // timed responses by the edge, after acceptance, at which valid is first seen
-  int probes_behind = 0;      // timed requests behind an older response, which the pins do not bound
+  int probes_behind = 0;      // timed requests behind an older response pending after the ninth edge
 
   function automatic int tag_of(int seq);
     if (request_tags.exists(seq))
