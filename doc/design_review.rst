@@ -348,8 +348,10 @@ interface note. Bench runs are named by their ``+test`` argument.
        entering cycle 2 will write its row at the edge after next
      - run verdict, with this sequence on the rows of one data macro, and ``make check-verdict-bound``.
        ``make check-verdict-closure-selftest`` fails with a verdict at the seventh edge when the closure looks at
-       the wrong cycles, which is mutant 94 of the sign-off draw, a survivor there because the sign-off bench
-       cannot see inside the design
+       the wrong cycles (mutant 95 of the sign-off draw). The sign-off bench catches that mutant at the pins, in
+       run verdict's last case: a READ that fails its tag check behind two TAG_WRITEs of one row and a WRITE with
+       both enables that fails its tag check, all on one data macro, is first seen valid 11 edges after acceptance
+       against 10
    * - C2
      - a WRITE_TAG stream on rows of one data macro waits once per request, and with ready closing behind each
        wait it runs at 2.33 cycles a line, where the queue used to absorb the wait

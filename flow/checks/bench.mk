@@ -41,7 +41,7 @@ endef
 check-verdict-bound-selftest:
 	$(call bench_selftest,check-verdict-bound-selftest,tests/cases/verdict_accept_unbounded.patch,+test=verdict)
 
-# The sign-off bench cannot see this closure, which only moves acceptance (mutant 94 survives its draw).
+# The closure only moves acceptance. The sign-off bench sees it at the pins in run verdict's last case.
 check-verdict-closure-selftest:
 	$(call bench_selftest,check-verdict-closure-selftest,tests/cases/verdict_write_closure_inverted.patch,+test=verdict)
 
