@@ -598,7 +598,8 @@ Latency and rates
   refused MAC request) and finds nothing older in the block, with ``sc_rsp_ready`` high, has ``sc_rsp_valid``
   high from the seventh edge after its acceptance, or the eighth for a READ or WRITE answered with TAG_FAULT in a
   region with both TAG_EN and MAC_EN while the lanes are powered, whose outcome also waits for the MAC-line
-  lookup. Under the bound above it is high no later than the ninth edge, with no older response pending.
+  lookup. Under the bound above it is high no later than the ninth edge, unless an older response is still
+  pending at that edge.
 - With metadata hits and a memory controller that answers at full rate, the block sustains one tag-checked
   line every 2 cycles (READ or WRITE in a region with TAG_EN alone) up to a memory latency of 28 edges, counted
   from the transfer of a memory request to the transfer of its first response beat. At 29 edges a READ stream
