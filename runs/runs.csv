@@ -129,3 +129,5 @@ ci-30,kabru_mte,3_3_place_gp,,,,,,,,71aba25,.ci/run from a fresh clone with an e
 ci-31,kabru_mte,3_3_place_gp,,,,,,,,8674c95,.ci/run from a fresh clone with an empty HOME in 21.4 min beside top-route-15's synthesis and placement: failed at the floorplan check only, since the pending utilization row still gave 55.0% where a2e5d94 gives 54.9%; bench, coverage, mutants, verdict and selftests passed
 top-route-15,kabru_mte,3_place,16.76,,,,,,73382,a2e5d94,the tree's RTL (T2 and the mends K1 to K5 and G2): 54.9% by the plan's count at the floorplan
 top-route-15,kabru_mte,4_1_cts,3.07,,4.16,,,,73382,a2e5d94,no delay buffers; mean partition register arrival 293.7 ps; 3322 hold buffers
+top-route-15,kabru_mte,5_1_grt,2.03,,10.02,0,,,,a2e5d94,no overflow after 15 extra iterations (589 after 5); the step took 28 min
+ci-32,kabru_mte,3_3_place_gp,,,,,,,,66f3378,.ci/run from a fresh clone with an empty HOME in 23.4 min beside top-route-15's detailed route: every step passed; coverage 99.66% of lines and 99.44% of branches; mutants 29 of 30 and 20 of 20 in control (survivor 14)

@@ -18,3 +18,8 @@ have not changed since), at 12 threads, with ``make build-top`` in a build folde
      - no delay buffers from latency balancing; mean partition register arrival 293.7 ps (the partition's
        clock pin targeted at 125.0 ps, the lane clock root at 122.3 ps); +3.07 ps setup and +4.16 ps hold after
        the step's repair, 3,322 hold buffers
+   * - global route
+     - no overflow after 15 extra iterations (589 overflowed gcells after 5, 79 after 10, 1 after 15), 14.6 min
+       of routing and 28 min for the step; 1,214,821 um. The repair at global route took setup from -22.5 ps on
+       116 endpoints (worst into ``u_mc_link.mc_req_write``) to +2.03 ps, and hold to +10.02 ps with 85 hold
+       buffers; 390 buffers on 245 nets for slew
