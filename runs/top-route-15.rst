@@ -23,3 +23,9 @@ have not changed since), at 12 threads, with ``make build-top`` in a build folde
        of routing and 28 min for the step; 1,214,821 um. The repair at global route took setup from -22.5 ps on
        116 endpoints (worst into ``u_mc_link.mc_req_write``) to +2.03 ps, and hold to +10.02 ps with 85 hold
        buffers; 390 buffers on 245 nets for slew
+   * - detailed route
+     - no fault left (5 at the iteration before the last), 1 h 50 min at a peak of 37.8 GB
+   * - extracted wires, before any ECO (the ECO's own check, each mode and corner in a session of its own)
+     - setup -23.20 ps at the slow corner in func and func_macoff (+132.15 typical, +181.94 fast); hold +0.56 ps
+       at the fast corner in func and func_macoff, -0.55 ps at the fast corner in scan_shift; 28 slew
+       violations at the slow corner, 24 at the typical and 25 at the fast
