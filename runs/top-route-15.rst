@@ -29,3 +29,25 @@ have not changed since), at 12 threads, with ``make build-top`` in a build folde
      - setup -23.20 ps at the slow corner in func and func_macoff (+132.15 typical, +181.94 fast); hold +0.56 ps
        at the fast corner in func and func_macoff, -0.55 ps at the fast corner in scan_shift; 28 slew
        violations at the slow corner, 24 at the typical and 25 at the fast
+   * - ECO round 1, in its session
+     - setup +10.44 ps at the slow corner, hold +10.02 ps at the fast corner in every mode, no slew violation; 151
+       cells added, resized or moved, 300 nets touched, and 311 nets routed again (297 of them for a wire on a
+       gcell edge inside a pin); its route left no fault
+   * - ECO round 1, on its route's extracted wires
+     - setup -117.63 ps at the slow corner on 6 endpoints in func and func_macoff; hold +8.48 ps at the fast
+       corner in every mode; 3 slew violations at the slow corner, 1 at the typical and 1 at the fast
+
+The setup miss after the first round's route is one bit of the metadata row. A timing session on that
+database (func at the slow corner, the ECO's own loading) gives six endpoints below zero, four of them on
+bit 57::
+
+    u_core.u_meta_cache.r4_field[57]$_SDFFCE_PN0P_/D   -117.63 (VIOLATED)
+    u_core.u_meta_cache.bypass_row[57]$_DFFE_PP_/D      -65.40 (VIOLATED)
+    u_core.u_mc_link.mc_req_data[57]$_DFFE_PP_/D        -39.66 (VIOLATED)
+    u_core.u_mc_link.skid_data[57]$_DFFE_PP_/D          -13.54 (VIOLATED)
+    u_core.u_meta_cache.r4_field[0]$_DFFE_PP_/D          -6.43 (VIOLATED)
+    u_core.u_meta_cache.r4_field[13]$_DFFE_PP_/D         -0.38 (VIOLATED)
+
+The worst path runs from ``row_select[7]`` through the pair merge of bit 57, where a buffer drives 37.2 fF of
+rerouted wire into an AO221x2 (247.5 ps of slew, 207.4 ps in the gate), the same pattern as release-1: the
+ECO's route takes up the nets at the data macros' facing pin edges and one of them comes back with a detour.
