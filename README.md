@@ -19,9 +19,9 @@ register's or macro's name takes the unit of the nearest one.
 | target | required | measured | run, commit |
 |---|---|---|---|
 | clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +9.9 ps hold. `kabru_mte` misses setup by 58.5 ps at SS on 131 endpoints in `func` and `func_macoff` (open); hold meets in every mode, +10.1 ps at FF | release-1, d8c9bf6 |
-| tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE; color updates: TAG_WRITE 2.00, WRITE_TAG 2.50 on consecutive lines and 3.00 on the rows of one data macro, since each closes acceptance for a cycle | rtl-timing-1 bench, 5ab31e9; bench-rates-1, 67a885d; sign-off's bench in release-1 |
+| tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE up to a memory latency of 28 edges from request to first response beat (2.055 and 2.110 at 29, with at most 16 requests awaiting their response); color updates: TAG_WRITE 2.00, WRITE_TAG 2.50 on consecutive lines and 3.00 on the rows of one data macro, since each closes acceptance for a cycle | bench-rates-2, fa20f1a; bench-rates-1, 67a885d |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-timing-1 bench, 5ab31e9; release-1, d8c9bf6 |
-| tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 4158 verdicts, worst at the 6th edge after the last beat; the check fails on acceptance without the new conditions. Responses leave one cycle after the verdict stage, 7 edges after acceptance with nothing older | release-1 `check-verdict-bound`, d8c9bf6 |
+| tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 5151 verdicts, worst at the 6th edge after the last beat, with SRAM models of the kit's semantics and with holding models; the check fails on acceptance without the new conditions. Responses leave one cycle after the verdict stage, 7 edges after acceptance with nothing older | ci-32 `check-verdict-bound`, 66f3378 |
 | lanes | 4 to 8, planned 6 | 6 | |
 | instances | planned 38,000 in `kabru_mac` and 64,000 at the top (the first synthesis; the requirements estimated 50,000 with 28,000 in the lanes) | after synthesis 37,213 in `kabru_mac` and 72,474 at the top; 120,740 cells in both final netlists | release-1, d8c9bf6 |
 | starting utilization | 53% | 54.8% by the plan's count at the floorplan, 57.8% final (64.1% and 66.4% as the tools count at the top with `kabru_mac` as a box, 54.3% and 58.4% in `kabru_mac`) (open: 0.8 points over the 1-point band) | release-1, d8c9bf6 |
@@ -33,67 +33,72 @@ register's or macro's name takes the unit of the nearest one.
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 2.43 um outside the partition | release-1, d8c9bf6 |
 | power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | no unknown in 12,567 always-on flop and SRAM output bits, 71 clamps and 12 control outputs over two power cycles, on both final netlists | release-1, d8c9bf6 |
 | scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,470 to 2,473 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists | release-1, d8c9bf6 |
-| coverage | 90% of lines and branches | `kabru_mte` 99.5% and 99.3% (two exclusions with reasons), `kabru_mac` 100% | rtl-timing-1, 5ab31e9; rtl-closure-1, 5330904; mac-signoff-3, 7798ef8 |
-| mutants | 26 of 30 and 14 of 20 caught | top 29 and 18 (survivor 94 is caught by `make check-verdict-closure-selftest`; the same three survivors on the timing revision), `kabru_mac` 30 and 17 | rtl-timing-1, 5ab31e9; rtl-closure-1, 5330904; mac-signoff-3, 7798ef8 |
+| coverage | 90% of lines and branches | `kabru_mte` 99.66% and 99.44% (two exclusions with reasons), `kabru_mac` 100% | ci-32, 66f3378 |
+| mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 in control logic (survivor 14 cannot be seen at the ports, see Status), `kabru_mac` 30 and 17 | ci-32, 66f3378 |
 
 The top's figures rest on its extracted wires, and on the kit's fakeram views, which have one timing table for
 every corner.
 
 ## Status
 
-Release 1.0 is the design and flow of commit d8c9bf6. Its figures come from run release-1
-(`runs/release-1.rst`), a `make signoff` from a clean checkout that outlasted its working sessions and went on
-from its content stamps, last started at that commit; the commits after it change only documents, records and
-the pending list. `make handoff` ran in it, and every view was read back once.
+The RTL in the tree is not release 1.0's. Release 1.0 is the design and flow of commit d8c9bf6, laid out in run
+release-1 (`runs/release-1.rst`), and the table's layout figures marked release-1 are of that RTL. The tree has
+since taken the timing revision T2 (one metadata write bus with a select register for each quarter, and the SC
+link's response path) and the mends K1 to K5 and G2 of the design review: at most 16 memory requests awaiting
+their response, a MAC write whose second beat is due keeping the old key, SRAM read data taken only in the cycle
+after its read, a lowered PWR_TIMEOUT taking effect at once, and no MAC left behind by a commit that a power
+fault aborts. The bench, coverage, mutants and the verdict-bound check pass on that RTL with SRAM models of the
+kit's semantics and with holding models (ci-32). Its layout is run top-route-15 (commit a2e5d94,
+`runs/top-route-15.rst`), which is routed with no fault left and was in its second ECO round at this commit: -23.2 ps setup at SS
+on the detailed route's extracted wires, +10.4 ps in the first ECO round's session and -117.6 ps after its
+route, on six endpoints of one row bit (the record gives the path).
 
-- `kabru_mac` is **signed off**: SIGNOFF PASS with 26 checks passed, and its release bars (`--release`) pass
-  with 27, at +119.0 ps setup and +9.9 ps hold.
-- `kabru_mte` is **not signed off**: `SIGNOFF FAIL kabru_mte (not signed off): 22 passed; failed: routing, ir,
-  lvs, clocks; open: slack, electrical`. The ir and clocks groups failed only on two pending rows under which
-  nothing failed any more (the drop and the clock-pin slew meet their limits); those rows are removed, the routing
-  and LVS faults are listed, and a run of those four groups on the same build with the changed list gives
-  `SIGNOFF PARTIAL kabru_mte (not signed off): 2 passed; open: routing, lvs`. The whole run was not taken again
-  with the changed list.
-- The project's checks on the final netlists and layout pass (verdict bound, clamps, pin order, scan shift,
-  four-state reset, power cycle, SLVT share, IR budget of both levels, insertion delay and skew), and so do
-  their selftests, except utilization and flat timing, listed below.
+- `kabru_mac` is **signed off**. Its RTL and flow are release 1.0's, and a rebuild from an empty build folder
+  on this machine gave SIGNOFF PASS with 27 checks passed, at +119.0 ps setup and +9.9 ps hold, the figures of
+  release-1 (mac-signoff-4).
+- `kabru_mte` is **not signed off**. No sign-off run of the tree's RTL exists. Release-1 gave `SIGNOFF FAIL
+  kabru_mte (not signed off): 22 passed; failed: routing, ir, lvs, clocks; open: slack, electrical`
+  (`runs/release-1.rst`); the pending rows of slack, electrical, routing and lvs still give release-1's
+  figures, which top-route-15 does not share.
+- The project's checks on layout and netlists (clamps, pin order, scan shift, four-state reset, power cycle,
+  SLVT share, IR budget of both levels, flat timing, insertion delay and skew) last ran on release-1's layout,
+  where all but utilization and flat timing passed. They have not run on top-route-15, and the gate-level
+  checks have not run with the kit-semantics SRAM models on any final netlist.
 
-Closed: the specification, interface, integration notes and design review (with the rows of the closure changes
-and their review); the Murphi models (`make model`); the RTL of both levels, with the closure changes and the
-timing revision at the top; the bench with 12 runs, coverage and mutants on both levels, and the verdict-bound
-check on the RTL with its selftests; `kabru_mac` to GDS and signed off, with its hand-off views; hold in every
-mode, the clock-pin slew and the static drop of the top; the UPF of both levels; the hand-off of both levels with
-every view read back once, the top's abstract with all 35 bumps on pins of their own net; the IR budget over
-both levels; `make ci` (last run ci-27).
+Closed: the specification, interface, integration notes (with release-1's layout figures) and design review (with the rows of the closure
+changes, T2, the mends K1 to K5 and the findings G1 and G2); the Murphi models (`make model`); the RTL of both
+levels; the bench with 12 runs on SRAM models of the kit's semantics, every run again with holding models,
+coverage and mutants on both levels, and the verdict-bound check with its selftests; `kabru_mac` to GDS and
+signed off, with its hand-off views; the clock gates placed by script beside their loads; the UPF of both
+levels; `make ci` (last run ci-32). No ECO script or metal-change patch of an earlier layout is kept: the ECO is
+one scripted stage of the flow (`flow/common/eco*.tcl`), run on every layout.
 
-Open, each with its figure and cause in `signoff/pending`:
+Open, each with its figure and cause in `signoff/pending` where sign-off or a project check measures it:
 
-- Setup at the top: -58.5 ps at SS on 131 endpoints. 59 start at `u_meta_cache.r4_write`, the one register that
-  selects all 256 bits of the shared write bus, each bit of which drives the write data of all eight data macros
-  across 168 um; 53 run from `u_response_order.head_entry` into the SC link's skid data, 12 from the row select and
-  7 from the response order's `head_stream`. Each ECO round repairs to about +10 ps in its session, and its route takes up again nets at the data
-  macros' facing pin edges, which come back with detours (first round -163.4 ps, second -58.5 ps). Proposed, not
-  tried: a write bus and select register for each macro pair, as the row select has, and the head entry
-  registered beside the SC link. A floorplan with one pin edge a channel would halve each channel's width with
-  its pins on the fixed outline, so it adds no track a pin by itself.
-- Slew at the top: 8 pins at SS, 7 at TT and 35 at FF over 320 ps (worst 528.5 ps), on the same rerouted nets.
-- Routing and LVS at the top: one M6 short and one M2 spacing fault at the data macros' pin edges in the pair
-  channels, where every route of the top has left its last faults.
-- Starting utilization 54.8% by the plan's count against 53% +/- 1: the timing revision took the top from 63,434
-  to 72,474 cells on the outline fixed at RTL freeze.
-- Flat timing: the same setup miss inside the top; the paths across the partition's edge meet.
-- The lane clock gate and the `cfg_clk` gate are left to the placer; the plan places them by script near their
-  loads.
-- Two loose ends in the flow, neither of which changes a result: the top's clock-tree hook sets the clock wire
-  layer twice, with comments that disagree on the layer (the second setting, M5, holds), and `make model` keeps
-  a fallback to a script that does not exist.
+- The layout of the tree's RTL (top-route-15): its ECO, finish, sign-off, the project's checks on it and the
+  hand-off views. Until then the table's layout figures, the pending rows of slack, electrical, routing, lvs
+  and flat timing, and the integration notes' figures are release-1's.
+- Setup at the top: release-1 missed by 58.5 ps at SS on 131 endpoints, from `u_meta_cache.r4_write` through
+  the shared write bus and from `u_response_order.head_entry` into the SC link's skid data, causes that T2
+  answers in the RTL. On top-route-15 the first ECO round's route turned a miss of 23.2 ps into one of
+  117.6 ps on one row bit, whose net it rerouted with a detour at the data macros' facing pin edges.
+- Starting utilization 54.9% by the plan's count against 53% +/- 1 (top-route-15), on the outline fixed at RTL
+  freeze; the floorplan check in CI reports it as listed while the pending row gives that figure.
 - SRAM power is counted twice in the IR analysis: the kit's fakeram Liberty charges every macro 2.42 mW on its
   clock pin whether accessed or not, and `power.macro_mw` adds 3 mW times the access rate on top, as the
-  specification's power section states. The drop meets its shares even so.
+  specification's power section states. The drop met its shares even so on release-1.
 - Global route's timing repair keeps `-max_iterations 170`, since without it OpenROAD crashed in pin access
-  (signoff-clean-3); the cause of that crash was not found. A top detailed route takes two hours and 38 GB, and
-  an ECO round of the top one and three quarter hours and as much memory, so a top build takes about nine hours
-  on this machine and only one runs at a time.
+  (signoff-clean-3); the cause of that crash was not found. A top detailed route takes one and three quarter
+  hours and 38 GB, and an ECO round of the top about as long and as much memory, so a top build takes six to
+  nine hours on this machine and only one runs at a time.
+- Mutant 14 of the sign-off draw (`scan_mode` stuck at 0 in the result clamp's enable) survives. It acts only
+  while `scan_mode` is 1 and the sequencer is outside ON and DRAIN, where every clamped lane output is 0 or
+  unread under legal input, so no bench case at the ports can catch it.
+- Weaknesses found by review and not tested further: a response beat no longer holds its line-buffer macro, so
+  under back-pressure on both links it can lose the macro to writes and wait longer, and its rereads add SRAM
+  accesses; while the key copy is stale, a due second beat is taken only every other cycle; no directed case
+  covers mixed traffic at memory latencies of 60 to 220 cycles for the 16-request limit; in scan mode with
+  traffic, a power fault or reset lets frozen lane outputs through the open clamps into the core.
 
 ## Use
 
