@@ -51,3 +51,20 @@ bit 57::
 The worst path runs from ``row_select[7]`` through the pair merge of bit 57, where a buffer drives 37.2 fF of
 rerouted wire into an AO221x2 (247.5 ps of slew, 207.4 ps in the gate), the same pattern as release-1: the
 ECO's route takes up the nets at the data macros' facing pin edges and one of them comes back with a detour.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - figure
+   * - ECO round 2, in its session
+     - setup +12.10 ps at the slow corner, hold +10.02 ps at the fast corner in every mode, no slew violation; 11
+       cells added, resized or moved, 24 nets touched, and 165 nets routed again (130 of them for a wire on a
+       gcell edge inside a pin); its route left no fault
+   * - finish
+     - GDS written; the flow's finish report gives +11.81 ps worst setup and a slew slack of +27.9 ps against
+       320 ps. The flow checks no third round, so sign-off's run on this layout gives its timing on the
+       extracted wires
+
+``make build-top`` ended at 08:47 with exit status 0, 5 h 52 min after it started from synthesis. Sign-off of
+this layout (``make signoff``) was started at 08:51 on commit c035f35.

@@ -49,9 +49,10 @@ their response, a MAC write whose second beat is due keeping the old key, SRAM r
 after its read, a lowered PWR_TIMEOUT taking effect at once, and no MAC left behind by a commit that a power
 fault aborts. The bench, coverage, mutants and the verdict-bound check pass on that RTL with SRAM models of the
 kit's semantics and with holding models (ci-32). Its layout is run top-route-15 (commit a2e5d94,
-`runs/top-route-15.rst`), which is routed with no fault left and was in its second ECO round at this commit: -23.2 ps setup at SS
-on the detailed route's extracted wires, +10.4 ps in the first ECO round's session and -117.6 ps after its
-route, on six endpoints of one row bit (the record gives the path).
+`runs/top-route-15.rst`), built to GDS with no routing fault left: -23.2 ps setup at SS on the detailed
+route's extracted wires, -117.6 ps after the first ECO round's route on six endpoints of one row bit (the
+record gives the path), and +11.81 ps in the flow's finish report after the second round. Its sign-off was
+running at this commit.
 
 - `kabru_mac` is **signed off**. Its RTL and flow are release 1.0's, and a rebuild from an empty build folder
   on this machine gave SIGNOFF PASS with 27 checks passed, at +119.0 ps setup and +9.9 ps hold, the figures of
@@ -75,8 +76,8 @@ one scripted stage of the flow (`flow/common/eco*.tcl`), run on every layout.
 
 Open, each with its figure and cause in `signoff/pending` where sign-off or a project check measures it:
 
-- The layout of the tree's RTL (top-route-15): its ECO, finish, sign-off, the project's checks on it and the
-  hand-off views. Until then the table's layout figures, the pending rows of slack, electrical, routing, lvs
+- The layout of the tree's RTL (top-route-15): its sign-off, the project's checks on it and the hand-off
+  views. Until then the table's layout figures, the pending rows of slack, electrical, routing, lvs
   and flat timing, and the integration notes' figures are release-1's.
 - Setup at the top: release-1 missed by 58.5 ps at SS on 131 endpoints, from `u_meta_cache.r4_write` through
   the shared write bus and from `u_response_order.head_entry` into the SC link's skid data, causes that T2
