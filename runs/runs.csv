@@ -133,4 +133,4 @@ top-route-15,kabru_mte,5_1_grt,2.03,,10.02,0,,,,a2e5d94,no overflow after 15 ext
 ci-32,kabru_mte,3_3_place_gp,,,,,,,,66f3378,.ci/run from a fresh clone with an empty HOME in 23.4 min beside top-route-15's detailed route: every step passed; coverage 99.66% of lines and 99.44% of branches; mutants 29 of 30 and 20 of 20 in control (survivor 14)
 top-route-15,kabru_mte,5_2_route,-23.20,,-0.55,,0,,,a2e5d94,extracted wires before any ECO: hold +0.56 in func at FF and -0.55 in scan_shift at FF; 28 slew violations at SS; no routing fault; detailed route 1 h 50 min at 37.8 GB
 top-route-15,kabru_mte,5_4_eco,-117.63,,8.48,,0,,,a2e5d94,ECO round 1: +10.44 setup and +10.02 hold in its session; after its route -117.63 on 6 endpoints at SS (bit 57 of the metadata row through a 37.2 fF rerouted net); 3 slew violations at SS
-top-route-15,kabru_mte,6_finish,11.81,0.00,10.02,,0,,,a2e5d94,ECO round 2: +12.10 setup and +10.02 hold in its session; its route left no fault; the flow's finish report gives +11.81 setup (not sign-off's figure); make build-top 5 h 52 min from synthesis
+top-route-15,kabru_mte,6_finish,11.81,0.00,10.02,,0,,,a2e5d94,ECO round 2: +12.10 setup and +10.02 hold in its session; its route left no fault; the flow's finish report gives +11.81 setup (not sign-off's figure); make build-top 5 h 11 min from synthesis

@@ -66,5 +66,5 @@ ECO's route takes up the nets at the data macros' facing pin edges and one of th
        320 ps. The flow checks no third round, so sign-off's run on this layout gives its timing on the
        extracted wires
 
-``make build-top`` ended at 08:47 with exit status 0, 5 h 52 min after it started from synthesis. Sign-off of
+``make build-top`` ended at 08:06 with exit status 0, 5 h 11 min after it started from synthesis. Sign-off of
 this layout (``make signoff``) was started at 08:51 on commit c035f35.
