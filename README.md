@@ -9,7 +9,8 @@ six MAC lanes on the switched supply VDD_MAC.
 
 <img src="doc/images/kabru_mte_routed.png" alt="routed kabru_mte">
 
-The picture is the routed top of run release-1 (commit d8c9bf6, drawn by `make picture-top-final`):
+The picture is the routed top of run top-route-15 (commit a2e5d94, the RTL in the tree, drawn by
+`make picture-top-final`):
 `kabru_mac` at the north edge, the two line-buffer macros below it, the eight metadata data macros in two rows
 8 um apart, and the stack of four tag macros. The logic cells are grey, and the signal wires of M2 to M7 have
 one colour for each layer, without the supply grid. The placement, drawn by `make picture-top`, is in
