@@ -68,3 +68,31 @@ ECO's route takes up the nets at the data macros' facing pin edges and one of th
 
 ``make build-top`` ended at 08:06 with exit status 0, 5 h 11 min after it started from synthesis. Sign-off of
 this layout (``make signoff``) was started at 08:51 on commit c035f35.
+
+Project checks on this layout
+-----------------------------
+
+The first start of ``make signoff`` (08:51) ran the project's checks on the final netlists and layout. Its
+sign-off steps stopped at once, since the checkout it ran in had no ``build`` link, so the checks that read
+sign-off's outputs (flat timing, clock tree, IR budget) found no input and failed, and were started again with
+sign-off in a second start. The checks that read the build itself::
+
+    PASS check-scan-shift with the kit's macro semantics, chains 0:2474 1:2474 2:2474 3:2474 4:1395i 5:1395i 6:1395i 7:1395i shifted 2874 cycles at 10 ns
+    PASS check-scan-shift with holding macro models, (the same chains)
+    FAIL check-reset-x payload unknown while its valid is high (mc_req_data[0] mc_req_data[10] ... mc_req_data[16]); first mc_req_data[0] = x at cycle 345 in both_resets_8
+    PASS check-reset-x with holding macro models, 12 control output bits known in 900 cycles after 4 reset sequences
+    FAIL check-power-cycle X in always-on logic in lanes_off, lanes_off_after_reset, lanes_on, lanes_on_again, power_down, power_up: first at cycle 67 (lanes_off_after_reset), 20 bits: u_core.u_mc_link.mc_req_data[0]$_DFFE_PP_, ...
+    PASS check-power-cycle with holding macro models, no X in 12574 always-on flop and SRAM output bits
+    PASS check-clamps 71 outputs of u_mac clamped by 71 cells (AND2x2_ASAP7_75t_R), nearest clamp 4.05 um outside u_mac, longest pin-to-clamp 191.1 um
+    PASS check-pin-order kabru_mte: 1321 pins on their planned sides (east 591, south 130, west 600), bumps VDD 15 VDD_MAC 3 VSS 17
+    PASS check-slvt SLVT 14.1% of 121204 cells (limit 35%); kabru_mte 11.6%, kabru_mac 19.2%
+    FAIL check-utilization plan's count 54.9% at the floorplan (target 53 +/- 1), 57.8% final
+    PASS check-verdict-bound 12 runs on the RTL with the models of tb/fakeram, 5151 verdicts on metadata hits, worst 6 edges
+    PASS check-bench-hold 12 runs on the RTL with the models of tb/fakeram_hold, 5151 verdicts on metadata hits, worst 6 edges
+
+Every selftest passed, and the hand-off and the picture were written. The reset and power-cycle checks fail
+with the SRAM models of the kit's semantics, whose read data is unknown in every cycle without a read, and pass
+with the holding models: memory-request data registers of the memory-controller link take unknown bits, and in
+the reset check they stand on ``mc_req_data`` while ``mc_req_valid`` is high. Whether those bits are ones that
+the request's strobes mask, or data that the bench would see as wrong, was not read before the session ended;
+the RTL bench with random read data in those cycles passes every run.

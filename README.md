@@ -62,10 +62,8 @@ running at this commit.
   kabru_mte (not signed off): 22 passed; failed: routing, ir, lvs, clocks; open: slack, electrical`
   (`runs/release-1.rst`); the pending rows of slack, electrical, routing and lvs still give release-1's
   figures, which top-route-15 does not share.
-- The project's checks on layout and netlists (clamps, pin order, scan shift, four-state reset, power cycle,
-  SLVT share, IR budget of both levels, flat timing, insertion delay and skew) last ran on release-1's layout,
-  where all but utilization and flat timing passed. They have not run on top-route-15, and the gate-level
-  checks have not run with the kit-semantics SRAM models on any final netlist.
+- The project's checks on top-route-15 are listed under Open. On release-1's layout all but utilization and
+  flat timing passed, with holding SRAM models only.
 
 Closed: the specification, interface, integration notes (with release-1's layout figures) and design review (with the rows of the closure
 changes, T2, the mends K1 to K5 and the findings G1 and G2); the Murphi models (`make model`); the RTL of both
@@ -77,8 +75,11 @@ one scripted stage of the flow (`flow/common/eco*.tcl`), run on every layout.
 
 Open, each with its figure and cause in `signoff/pending` where sign-off or a project check measures it:
 
-- The layout of the tree's RTL (top-route-15): its sign-off, the project's checks on it and the hand-off
-  views. Until then the table's layout figures, the pending rows of slack, electrical, routing, lvs
+- The layout of the tree's RTL (top-route-15): its sign-off. Of the project's checks on it, scan shift (with
+  both SRAM model sets), clamps, pin order and SLVT share (14.1%) pass; the four-state reset and power-cycle
+  checks fail with the SRAM models of the kit's semantics, with unknown bits in the memory link's request data
+  registers, some on `mc_req_data` while `mc_req_valid` is high, and pass with holding models; the cause is
+  not read (`runs/top-route-15.rst`). Flat timing, clock tree and IR budget wait for sign-off's outputs. Until then the table's layout figures, the pending rows of slack, electrical, routing, lvs
   and flat timing, and the integration notes' figures are release-1's.
 - Setup at the top: release-1 missed by 58.5 ps at SS on 131 endpoints, from `u_meta_cache.r4_write` through
   the shared write bus and from `u_response_order.head_entry` into the SC link's skid data, causes that T2
