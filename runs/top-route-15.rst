@@ -94,5 +94,5 @@ Every selftest passed, and the hand-off and the picture were written. The reset 
 with the SRAM models of the kit's semantics, whose read data is unknown in every cycle without a read, and pass
 with the holding models: memory-request data registers of the memory-controller link take unknown bits, and in
 the reset check they stand on ``mc_req_data`` while ``mc_req_valid`` is high. Whether those bits are ones that
-the request's strobes mask, or data that the bench would see as wrong, was not read before the session ended;
+the request's strobes mask, or data that the bench would see as wrong, was not read in this session;
 the RTL bench with random read data in those cycles passes every run.
