@@ -19,21 +19,21 @@ register's or macro's name takes the unit of the nearest one.
 
 | target | required | measured | run, commit |
 |---|---|---|---|
-| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +9.9 ps hold. `kabru_mte` misses setup by 58.5 ps at SS on 131 endpoints in `func` and `func_macoff` (open); hold meets in every mode, +10.1 ps at FF | release-1, d8c9bf6 |
+| clock | 1111 ps at SS, 0.63 V, 100 C, 33 ps setup uncertainty, 5% OCV | `kabru_mac` signed off at +119.0 ps setup and +9.9 ps hold. `kabru_mte` meets it in every mode: +11.8 ps setup at SS and +9.8 ps hold at FF (sign-off's timing, and flat over both levels), with no slew, routing or LVS fault | top-route-15, a2e5d94; mac-signoff-4 |
 | tag-checked line rate on metadata hits | one line every 2 cycles | 2.00 cycles for READ and WRITE up to a memory latency of 28 edges from request to first response beat (2.055 and 2.110 at 29, with at most 16 requests awaiting their response); color updates: TAG_WRITE 2.00, WRITE_TAG 2.50 on consecutive lines and 3.00 on the rows of one data macro, since each closes acceptance for a cycle | bench-rates-2, fa20f1a; bench-rates-1, 67a885d |
 | MAC-protected line rate | one line every 11 cycles | 11.00 cycles (reads, full-line and partial writes) | rtl-timing-1 bench, 5ab31e9; release-1, d8c9bf6 |
 | tag-check verdict | at most 6 cycles after acceptance | every verdict on a metadata hit timed inside the RTL in all 12 bench runs, none exempt: 5151 verdicts, worst at the 6th edge after the last beat, with SRAM models of the kit's semantics and with holding models; the check fails on acceptance without the new conditions. Responses leave one cycle after the verdict stage, 7 edges after acceptance with nothing older | ci-32 `check-verdict-bound`, 66f3378 |
 | lanes | 4 to 8, planned 6 | 6 | |
-| instances | planned 38,000 in `kabru_mac` and 64,000 at the top (the first synthesis; the requirements estimated 50,000 with 28,000 in the lanes) | after synthesis 37,213 in `kabru_mac` and 72,474 at the top; 120,740 cells in both final netlists | release-1, d8c9bf6 |
-| starting utilization | 53% | 54.8% by the plan's count at the floorplan, 57.8% final (64.1% and 66.4% as the tools count at the top with `kabru_mac` as a box, 54.3% and 58.4% in `kabru_mac`) (open: 0.8 points over the 1-point band) | release-1, d8c9bf6 |
+| instances | planned 38,000 in `kabru_mac` and 64,000 at the top (the first synthesis; the requirements estimated 50,000 with 28,000 in the lanes) | after synthesis 37,213 in `kabru_mac` and 73,382 at the top; 121,204 cells in both final netlists | top-route-15, a2e5d94 |
+| starting utilization | 53% | 54.9% by the plan's count at the floorplan, 57.8% final (64.1% and 66.3% as the tools count at the top with `kabru_mac` as a box, 54.3% and 58.4% in `kabru_mac`) (open: 0.9 points over the 1-point band) | top-route-15, a2e5d94 |
 | outline | about 1.3 times as tall as wide | die 210.006 x 272.16 um, `kabru_mac` 114.804 x 90.18 um, fixed at RTL freeze | top-place-7, 49f0aad |
-| SLVT share | at most 35% of cells | 12.6% of 120,740 cells in both final netlists (9.4% at the top, 19.2% in `kabru_mac`) | release-1, d8c9bf6 |
+| SLVT share | at most 35% of cells | 14.1% of 121,204 cells in both final netlists (11.6% at the top, 19.2% in `kabru_mac`) | top-route-15, a2e5d94 |
 | port budgets | SC 445 ps, MC 555 ps, AXI4-Lite 1,000 ps outside | held by the SDC; the sdc, constrained and exceptions checks pass at both levels, and flat timing finds 141.2 ps of setup and 44.7 ps of hold or more on the paths across the partition's edge | release-1, d8c9bf6 |
-| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 237.3 to 302.9 ps (mean 268.7), skew 65.6 ps, the partition's registers by 302.9 ps; `cfg_clk` 214.0 to 248.9 ps, skew 34.9 ps. Clock-pin slew 26.5 ps at TT against sign-off's 60 ps | release-1, d8c9bf6 |
+| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 235.4 to 339.6 ps (mean 266.7), skew 104.2 ps (open: 24.2 ps over); `cfg_clk` 235.4 to 282.2 ps, skew 46.8 ps; worst clock slew 145.3 ps | top-route-15 `check-clock-tree`, a2e5d94 |
 | static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | the top's VDD 1.542%, VSS 1.416%, VDD_MAC 0.956% against its 1.6% share, `kabru_mac` VDD_MAC 0.153% and VSS 0.145% against its 0.8%; both levels added at 1.25 times: VDD 1.93%, VDD_MAC 1.39%, VSS 1.95% against 3% (`make check-ir-budget`), with each SRAM's power set from its access rate | release-1, d8c9bf6 |
-| clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 2.43 um outside the partition | release-1, d8c9bf6 |
-| power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | no unknown in 12,567 always-on flop and SRAM output bits, 71 clamps and 12 control outputs over two power cycles, on both final netlists | release-1, d8c9bf6 |
-| scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,470 to 2,473 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists | release-1, d8c9bf6 |
+| clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 4.05 um outside the partition | top-route-15, a2e5d94 |
+| power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | open: with SRAM models of the kit's semantics, 20 unknown bits in the memory link's request data registers; with holding models no unknown in 12,574 always-on flop and SRAM output bits, 71 clamps and 12 control outputs | top-route-15, a2e5d94 |
+| scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,474 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists with both SRAM model sets | top-route-15, a2e5d94 |
 | coverage | 90% of lines and branches | `kabru_mte` 99.66% and 99.44% (two exclusions with reasons), `kabru_mac` 100% | ci-32, 66f3378 |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 in control logic (survivor 14 cannot be seen at the ports, see Status), `kabru_mac` 30 and 17 | ci-32, 66f3378 |
 
@@ -52,16 +52,18 @@ fault aborts. The bench, coverage, mutants and the verdict-bound check pass on t
 kit's semantics and with holding models (ci-32). Its layout is run top-route-15 (commit a2e5d94,
 `runs/top-route-15.rst`), built to GDS with no routing fault left: -23.2 ps setup at SS on the detailed
 route's extracted wires, -117.6 ps after the first ECO round's route on six endpoints of one row bit (the
-record gives the path), and +11.81 ps in the flow's finish report after the second round. Its sign-off was
-running at this commit.
+record gives the path), and +11.81 ps in the flow's finish report after the second round. Its sign-off run
+(`signoff run signoff/kabru_mte.toml`, started at 09:21) had passed lock, placement, size, design, structure,
+crossings, grid, bench, equiv, parasitics, coverage, corners, macros, power, ir, gatesim and rtl at this
+commit, and slack, electrical, routing and lvs failed only because their pending rows of release-1 were still
+listed: nothing failed under them (+11.8 ps setup at SS, +9.8 ps hold at FF). Those rows are removed; drc,
+clocks, mutants, levels and goals had not ended, so the run's verdict is not known here.
 
 - `kabru_mac` is **signed off**. Its RTL and flow are release 1.0's, and a rebuild from an empty build folder
   on this machine gave SIGNOFF PASS with 27 checks passed, at +119.0 ps setup and +9.9 ps hold, the figures of
   release-1 (mac-signoff-4).
-- `kabru_mte` is **not signed off**. No sign-off run of the tree's RTL exists. Release-1 gave `SIGNOFF FAIL
-  kabru_mte (not signed off): 22 passed; failed: routing, ir, lvs, clocks; open: slack, electrical`
-  (`runs/release-1.rst`); the pending rows of slack, electrical, routing and lvs still give release-1's
-  figures, which top-route-15 does not share.
+- `kabru_mte` is **not signed off**: no sign-off run of top-route-15 has ended with the pending list as it
+  now stands, and only SIGNOFF PASS signs it off.
 - The project's checks on top-route-15 are listed under Open. On release-1's layout all but utilization and
   flat timing passed, with holding SRAM models only.
 
@@ -79,12 +81,10 @@ Open, each with its figure and cause in `signoff/pending` where sign-off or a pr
   both SRAM model sets), clamps, pin order and SLVT share (14.1%) pass; the four-state reset and power-cycle
   checks fail with the SRAM models of the kit's semantics, with unknown bits in the memory link's request data
   registers, some on `mc_req_data` while `mc_req_valid` is high, and pass with holding models; the cause is
-  not read (`runs/top-route-15.rst`). Flat timing, clock tree and IR budget wait for sign-off's outputs. Until then the table's layout figures, the pending rows of slack, electrical, routing, lvs
-  and flat timing, and the integration notes' figures are release-1's.
-- Setup at the top: release-1 missed by 58.5 ps at SS on 131 endpoints, from `u_meta_cache.r4_write` through
-  the shared write bus and from `u_response_order.head_entry` into the SC link's skid data, causes that T2
-  answers in the RTL. On top-route-15 the first ECO round's route turned a miss of 23.2 ps into one of
-  117.6 ps on one row bit, whose net it rerouted with a detour at the data macros' facing pin edges.
+  not read (`runs/top-route-15.rst`). Flat timing over both levels passes (+11.8 ps setup, +9.8 ps hold; the
+  paths across the partition's edge +71.0 ps and +57.9 ps or more); the clock-tree check fails on `clk` skew,
+  104.2 ps against 80 ps, cause not read. The IR budget over both levels was not run on this layout. The table's IR,
+  port-budget and hand-off figures and the integration notes' layout figures are still release-1's.
 - Starting utilization 54.9% by the plan's count against 53% +/- 1 (top-route-15), on the outline fixed at RTL
   freeze; the floorplan check in CI reports it as listed while the pending row gives that figure.
 - SRAM power is counted twice in the IR analysis: the kit's fakeram Liberty charges every macro 2.42 mW on its
