@@ -134,3 +134,4 @@ ci-32,kabru_mte,3_3_place_gp,,,,,,,,66f3378,.ci/run from a fresh clone with an e
 top-route-15,kabru_mte,5_2_route,-23.20,,-0.55,,0,,,a2e5d94,extracted wires before any ECO: hold +0.56 in func at FF and -0.55 in scan_shift at FF; 28 slew violations at SS; no routing fault; detailed route 1 h 50 min at 37.8 GB
 top-route-15,kabru_mte,5_4_eco,-117.63,,8.48,,0,,,a2e5d94,ECO round 1: +10.44 setup and +10.02 hold in its session; after its route -117.63 on 6 endpoints at SS (bit 57 of the metadata row through a 37.2 fF rerouted net); 3 slew violations at SS
 top-route-15,kabru_mte,6_finish,11.81,0.00,10.02,,0,,,a2e5d94,ECO round 2: +12.10 setup and +10.02 hold in its session; its route left no fault; the flow's finish report gives +11.81 setup (not sign-off's figure); make build-top 5 h 11 min from synthesis
+top-route-15,kabru_mte,signoff,11.81,,9.80,,0,,121204,a2e5d94,signoff run at 6f6a1e2: SIGNOFF FAIL 24 passed; slack electrical routing lvs failed only on release-1's pending rows (removed); clocks on clk port skew 79.3 against 55.6; record not updated; flat timing passed; clock-tree skew 104.2 ps

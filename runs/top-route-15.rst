@@ -96,3 +96,30 @@ with the holding models: memory-request data registers of the memory-controller 
 the reset check they stand on ``mc_req_data`` while ``mc_req_valid`` is high. Whether those bits are ones that
 the request's strobes mask, or data that the bench would see as wrong, was not read in this session;
 the RTL bench with random read data in those cycles passes every run.
+
+Sign-off
+--------
+
+``signoff run signoff/kabru_mte.toml -j 6 -D mac_views=build/kabru_mac/views`` at commit 6f6a1e2 (its own
+output folder, started 09:21, 40 min), with the pending list of release-1::
+
+    SIGNOFF FAIL kabru_mte (not signed off): 24 passed; failed: routing, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, faults
+    FAIL  electrical   fail pending/slew/*: nothing fails under the pending row kabru_mte:electrical:slew/*: remove the row
+    FAIL  slack        fail pending/setup/func*/SS: nothing fails under the pending row kabru_mte:slack:setup/func*/SS: remove the row
+    FAIL  lvs          fail pending/*: nothing fails under the pending row kabru_mte:lvs: remove the row
+    FAIL  routing      fail pending/*: nothing fails under the pending row kabru_mte:routing: remove the row
+    FAIL  clocks       fail port_skew/func/SS/clk: 0.079312 ns (at most 0.05555), u_core.u_mc_link.mc_req_data[37]$_DFFE_PP_/CLK at 0.3396, mean 0.2603; 152 of 2023 port registers over
+    FAIL  record       fail setup_slack_ns: 0.011813, recorded as -0.058491 (within 0.0222)
+    PASS  drc          3 of 3 items passed
+
+Worst slack from its reports: setup +11.8 ps at SS, +131.9 ps at TT, +181.4 ps at FF; hold +27.2 ps at SS,
++17.1 ps at TT and +9.8 ps at FF, the same in func and func_macoff, and hold +9.8 ps in scan_shift. The four
+rows are removed and the port skew is listed. ``make signoff`` (its second start, 09:06) signed off
+``kabru_mac`` again (PASS signoff-mac); its run of the top had not ended at this record. Project checks on the
+sign-off outputs::
+
+    PASS check-flat-timing setup 11.8 ps (func slow), hold 9.8 ps (func fast); top into u_mac setup 199.3 ps (func slow) hold 57.9 ps (func fast); u_mac to top setup 71.0 ps (func slow) hold 64.5 ps (func fast)
+    FAIL check-clock-tree clk skew 104.2 ps over 80 ps (u_core.key_work[114]$_DFFE_PN_/CLK to u_core.u_mc_link.mc_req_data[37]$_DFFE_PP_/CLK); clk insertion max 339.6 min 235.4 mean 266.7 skew 104.2 ps
+
+Not run: a sign-off run with the changed pending list, one with ``--record``, the IR budget over both levels,
+and the hand-off read-back of this layout.

@@ -56,8 +56,11 @@ record gives the path), and +11.81 ps in the flow's finish report after the seco
 (`signoff run signoff/kabru_mte.toml`, started at 09:21) had passed lock, placement, size, design, structure,
 crossings, grid, bench, equiv, parasitics, coverage, corners, macros, power, ir, gatesim and rtl at this
 commit, and slack, electrical, routing and lvs failed only because their pending rows of release-1 were still
-listed: nothing failed under them (+11.8 ps setup at SS, +9.8 ps hold at FF). Those rows are removed; drc,
-clocks, mutants, levels and goals had not ended, so the run's verdict is not known here.
+listed: nothing failed under them (+11.8 ps setup at SS, +9.8 ps hold at FF), and those rows are removed. It
+ended `SIGNOFF FAIL kabru_mte (not signed off): 24 passed; failed: routing, lvs, slack, clocks, electrical,
+record`, with drc, mutants, levels and goals passed. Besides the four removed rows, clocks failed on `clk`
+port skew (79.3 ps against 55.6 ps at SS, 152 of 2023 port registers, now a pending row), and record because
+`runs/signoff.csv` still holds release-1's figures (the run was not made with `--record`).
 
 - `kabru_mac` is **signed off**. Its RTL and flow are release 1.0's, and a rebuild from an empty build folder
   on this machine gave SIGNOFF PASS with 27 checks passed, at +119.0 ps setup and +9.9 ps hold, the figures of
