@@ -10,7 +10,9 @@ run that measured it.
 
 The layout figures below come from run release-1, the build of release 1.0 (commit d8c9bf6). ``kabru_mac`` is
 signed off in it (+119.0 ps setup, +9.9 ps hold, release bars passed). The top is not signed off, and `Known
-limitations`_ lists what is open.
+limitations`_ lists what is open. The RTL in the tree adds the design review's mends K1 to K6. The last complete
+layout of the top is of commit a2e5d94 (run top-route-15, the RTL before K6), and no layout of the RTL in the
+tree has been completed, so its layout figures are not given here.
 
 Supplies and bumps
 ------------------

@@ -143,3 +143,6 @@ top-route-17,kabru_mte,5_1_grt,,,3.69,175,,,72664,8c20a02,K6 RTL with the tree b
 top-route-18,kabru_mte,4_1_cts,-0.67,,4.36,,,,72664,1097f83,scan chains ordered by clock leaf after the tree: 1844 hold buffers (331 at scan inputs) against 3649; CTS stage
 top-route-18,kabru_mte,5_1_grt,0.03,,10.00,0,,,72664,1097f83,no overflow after 49 congestion iterations (1 h 18 min of routing); course like top-route-17 up to 40 iterations; repair: 566 buffers on 285 nets, setup +0.034, hold +10.00 with 106 hold buffers; incremental route no overflow; 1 h 38 min for the stage
 ci-34,kabru_mte,3_3_place_gp,,,,,,,,37fc505,.ci/run from a fresh clone with an empty HOME in 16.1 min beside top-route-17 and top-route-18 global routes: every step passed; coverage 99.65% of lines and 99.44% of branches; mutants 29 of 30 and 20 of 20 in control (survivor 14)
+top-route-19,kabru_mac,6_final,119.02,,9.94,,,,,acee1d8,partition rebuilt from an empty build folder at 12 threads: ECO after route equal to mac-signoff-4
+top-route-19,kabru_mte,5_1_grt,0.03,,10.00,0,,,72664,acee1d8,rebuilt from synthesis on a new machine: placement +11.40; CTS 1844 hold buffers -0.67/+4.36; global route no overflow after 49 iterations and repair equal to top-route-18 (1 h 34 min)
+top-route-19,kabru_mte,5_2_route,-90.28,,5.83,,164,,,acee1d8,extracted wires before ECO: -90.28 at SS (line buffer write data from mc_link entry through a 77-load buffer) and +5.83 hold at FF; 164 faults at the iteration cap of 14; 1 h 48 min at 39.0 GB; check-clock-tree on it: clk 257.6 to 305.7 ps skew 48.1 ps; cfg_clk skew 45.0 ps

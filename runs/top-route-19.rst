@@ -1,0 +1,96 @@
+top-route-19: the RTL in the tree rebuilt from an empty build folder, routed
+===========================================================================
+
+Both levels were built with ``make -j2 NUM_CORES=12 build-top`` at commit acee1d8 (RTL of 5788e0c, flow of
+1097f83 with a changed comment of the clock tree settings), on a new machine with an empty build folder.
+The partition and the top's stages up to global route gave the figures of the runs they repeat, so the flow is
+deterministic at 12 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - top-route-19
+     - earlier run
+   * - ``kabru_mac`` ECO after route, func SS and FF
+     - +119.02 ps setup, +9.94 ps hold
+     - +119.01 ps, +9.94 ps (mac-signoff-4)
+   * - top placement, setup
+     - +11.40 ps
+     - +11.40 ps (top-route-16)
+   * - top clock tree stage
+     - -0.67 ps setup, +4.36 ps hold, 1,844 hold buffers
+     - the same (top-route-18)
+   * - top global route
+     - no overflow after 49 iterations; 566 buffers on 285 nets, 106 hold buffers
+     - the same (top-route-18)
+
+Synthesis of both levels and the partition's whole build took 70 minutes, the top's placement 12 minutes, its
+clock tree stage 8 minutes and its global route stage 1 h 34 min. The detailed route took 1 h 48 min at 12
+threads with a peak of 39.0 GB, and stopped at its iteration cap of 14 with 164 violations (49,301 after the
+first pass, 428 after 9, 198 after 13). The ECO stage then started on the extracted wires.
+
+Clock tree of the routed layout
+-------------------------------
+
+The project's clock-tree check was run on the routed top before the ECO: the netlist written from
+``5_2_route.odb`` by ``write_verilog``, the ECO stage's extraction of ``5_3_fillcell.odb``
+(``5_4_eco_check.spef``, the flow's extraction rules), and the partition's final netlist and SPEF, in the
+func mode at the slow corner only (``scripts/flat_timing.py run`` and ``clock-tree`` with ``--modes func
+--corners slow``)::
+
+      slow  cfg_clk     782 sinks  max  292.1  min  247.2  mean  270.1  skew  45.0 ps
+      slow  clk       14714 sinks  max  305.7  min  257.6  mean  276.8  skew  48.1 ps  (u_mac: 5580 sinks up to 293.3 ps; latest u_core.u_meta_cache.u_meta_data_1_1.u_macro/clk)
+      slow  func        worst clock slew 195.2 ps at clkbuf_leaf_55_cfg_clk/A, SDC limit none
+    PASS check-clock-tree clk insertion max 305.7 min 257.6 mean 276.8 skew 48.1 ps, cfg_clk insertion max 292.1 min 247.2 mean 270.1 skew 45.0 ps; worst clock slew 195.2 ps (func, slow corner)
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, func
+     - top-route-15 (final)
+     - top-route-19 (routed, before ECO)
+   * - ``clk`` insertion, ps
+     - 235.4 to 339.6
+     - 257.6 to 305.7
+   * - ``clk`` skew, ps (limit 80)
+     - 104.2
+     - 48.1
+   * - ``cfg_clk`` skew, ps
+     - 46.8
+     - 45.0
+   * - latest ``clk`` sink
+     - ``u_mc_link.mc_req_data[37]``
+     - a metadata data macro's clock pin
+
+The memory link's request data registers are no longer the latest sinks: on this placement the tree
+builder's move of branch points off the macros leaves them within the 48.1 ps range (top-cts-9 estimated 52.5
+ps before routing). In top-route-15's sign-off the port skew was the latest port register's arrival less the
+port registers' mean (339.6 - 260.3 = 79.3 ps), which cannot exceed the ``clk`` range, 48.1 ps here, against
+its 55.6 ps. Sign-off has not measured this layout, and the figures stand for the layout before the ECO.
+
+Timing before the ECO
+---------------------
+
+The ECO stage's check on the extracted wires::
+
+    ECO check func_slow: 11 slew and 0 capacitance violations
+    worst slack max -90.28
+    worst slack min 30.32
+    ECO check func_fast: 6 slew and 0 capacitance violations
+    worst slack max 233.40
+    worst slack min 5.83
+    ECO check func_slow: 164 faults left by the detailed route
+
+Flat timing of the same session fails at -90.3 ps on 201 endpoints. The worst path runs from the memory link's
+``entry[1]`` through a tree of placement buffers (``load_slew30760``, BUFx24 with 77 loads and 71.2 fF, whose
+far load sees 261.4 ps of slew and 86.3 ps of wire) into the write data of line buffer macro 0. top-route-15
+was at -23.2 ps at the same point and closed in two ECO rounds. The paths across the partition's edge meet
+with 219.6 ps (into ``u_mac``) and 149.8 ps (out of it) of setup.
+
+Not run
+-------
+
+When this record was written the ECO stage was in its first round. The ECO's result, the GDS, sign-off in
+the three modes, the IR budget, the clamp, reset, power-cycle and scan-shift simulations and the hand-off
+read-back have not been run on this layout, and its clock figures above are not sign-off's.

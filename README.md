@@ -29,7 +29,7 @@ register's or macro's name takes the unit of the nearest one.
 | outline | about 1.3 times as tall as wide | die 210.006 x 272.16 um, `kabru_mac` 114.804 x 90.18 um, fixed at RTL freeze | top-place-7, 49f0aad |
 | SLVT share | at most 35% of cells | 14.1% of 121,204 cells in both final netlists (11.6% at the top, 19.2% in `kabru_mac`) | top-route-15, a2e5d94 |
 | port budgets | SC 445 ps, MC 555 ps, AXI4-Lite 1,000 ps outside | held by the SDC; the sdc, constrained and exceptions checks pass at both levels, and flat timing finds 141.2 ps of setup and 44.7 ps of hold or more on the paths across the partition's edge | release-1, d8c9bf6 |
-| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS: `clk` 235.4 to 339.6 ps (mean 266.7), skew 104.2 ps (open: 24.2 ps over); `cfg_clk` 235.4 to 282.2 ps, skew 46.8 ps; worst clock slew 145.3 ps | top-route-15 `check-clock-tree`, a2e5d94 |
+| insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS, final: `clk` 235.4 to 339.6 ps (mean 266.7), skew 104.2 ps (open: 24.2 ps over); `cfg_clk` 235.4 to 282.2 ps, skew 46.8 ps; worst clock slew 145.3 ps. Routed RTL in the tree, before its ECO: `clk` 257.6 to 305.7 ps, skew 48.1 ps; `cfg_clk` 247.2 to 292.1 ps, skew 45.0 ps | top-route-15 `check-clock-tree`, a2e5d94; top-route-19 `check-clock-tree` before ECO, acee1d8 |
 | static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | the top's VDD 1.542%, VSS 1.416%, VDD_MAC 0.956% against its 1.6% share, `kabru_mac` VDD_MAC 0.153% and VSS 0.145% against its 0.8%; both levels added at 1.25 times: VDD 1.93%, VDD_MAC 1.39%, VSS 1.95% against 3% (`make check-ir-budget`), with each SRAM's power set from its access rate | release-1, d8c9bf6 |
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 4.05 um outside the partition | top-route-15, a2e5d94 |
 | power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | open: with SRAM models of the kit's semantics, 20 unknown bits in the memory link's request data registers; with holding models no unknown in 12,574 always-on flop and SRAM output bits, 71 clamps and 12 control outputs | top-route-15, a2e5d94 |
@@ -42,51 +42,44 @@ every corner.
 
 ## Status
 
-The RTL in the tree is release 1.0's (commit d8c9bf6, run release-1) with the timing revision T2 and the mends
-K1 to K6 of the design review. The bench, coverage, mutants and the verdict-bound check pass on it with SRAM
-models of the kit's semantics and with holding models (ci-33, commit 5788e0c).
+The RTL in the tree is release 1.0's (commit d8c9bf6) with the timing revision T2 and the mends K1 to K6 of the
+design review. The bench, coverage, mutants and the verdict-bound check pass on it with SRAM models of the kit's
+semantics and with holding models (ci-33, commit 5788e0c).
 
-- `kabru_mac` is **signed off**: its RTL and flow are release 1.0's, and a rebuild from an empty build folder
-  gave SIGNOFF PASS, 27 checks, +119.0 ps setup and +9.9 ps hold (mac-signoff-4).
-- `kabru_mte` is **not signed off**. No layout of the tree's RTL has been completed. top-route-16 stopped
-  in global route, and so did top-route-17 after a second 60 iterations without the clock nets' routing rule
-  (`runs/top-route-16.rst`, `runs/top-route-17.rst`). On that placement
-  most hold buffers of the clock tree step stood on scan paths; the flow now orders each chain by clock leaf
-  after the tree, which took them from 3,649 to 1,844, and top-route-18 (commit 1097f83,
-  `runs/top-route-18.rst`) reached no overflow after 49 global route iterations, on a course like the
-  others' up to 40, so the congestion lies mainly in the placement of the K6 netlist (see Open). Its
-  repair at global route ended at +0.03 ps setup and +10.00 ps hold, and its detailed route was started. The table's top figures are of top-route-15 (commit a2e5d94, the RTL before K6) or of
-  release-1, as each row says. top-route-15's sign-off ended SIGNOFF FAIL on `clk` port skew and on the record
-  of `runs/signoff.csv`, which still holds release-1's figures.
+- `kabru_mac` is **signed off**: SIGNOFF PASS, 27 checks, +119.0 ps setup and +9.9 ps hold (mac-signoff-4). A
+  rebuild from an empty build folder gave the same figures (top-route-19).
+- `kabru_mte` is **not signed off**. The last complete layout of the top is top-route-15 (commit a2e5d94), whose
+  RTL is the tree's without the mend K6. The table's top figures are of it or of release-1, as each row says.
+  The layout of the RTL in the tree, top-route-19 (commit acee1d8), is routed and not complete: before its ECO it
+  misses setup by 90.3 ps at SS and meets hold by 5.8 ps at FF, with 164 detailed route faults, and its `clk`
+  tree meets the skew target (48.1 ps). Its ECO, GDS and sign-off have not run (`runs/top-route-19.rst`).
 
 Closed: the specification, interface, integration notes (with release-1's layout figures) and design review;
 the Murphi models (`make model`); the RTL of both levels; the bench with 12 runs on SRAM models of the kit's
 semantics, every run again with holding models, coverage and mutants on both levels, and the verdict-bound check
 with its selftests; `kabru_mac` to GDS and signed off, with its hand-off views; the UPF of both levels; `make ci`
-(last run ci-34, commit 37fc505). No ECO script or metal-change patch of an earlier layout is kept: the ECO is one scripted stage
-of the flow (`flow/common/eco*.tcl`), run on every layout.
+(last run ci-34, commit 37fc505). The ECO is one scripted stage of the flow (`flow/common/eco*.tcl`), run on
+every layout, and no ECO script or metal-change patch of an earlier layout is kept.
 
 Open, each with its figure and cause in `signoff/pending` where sign-off or a project check measures it:
 
-- The layout of the tree's RTL, its sign-off (run with `--record`), the IR budget over both levels, the
-  hand-off read-back, and the integration notes' layout figures, which are still release-1's.
-- On top-route-15, the last complete layout: `clk` skew 104.2 ps against 80 ps and port skew 79.3 ps against
-  55.6 ps, from the tree builder's move of branch points off the macros (`runs/top-cts-8.rst`); the four-state
+- The layout of the tree's RTL (ECO, GDS), its sign-off with `--record`, the IR budget over both levels, the
+  clamp, reset, power-cycle and scan-shift simulations, the hand-off read-back, and the integration notes'
+  layout figures, which are release-1's.
+- On top-route-15: `clk` skew 104.2 ps against 80 ps and port skew 79.3 ps against 55.6 ps; the four-state
   reset and power-cycle checks fail with SRAM models of the kit's semantics on the memory link's request data
-  registers, the fault K6 that the RTL now mends.
-- The channels beside the metadata macros are near their routing capacity: on the same floorplan, global
-  route converged after 15 iterations for top-route-15 and not in 60 for top-route-16 and 17, and a trial
-  form of the K6 mend converged after 26 (`runs/top-route-17.rst`). The cause lies in the placement of each
-  netlist, and no margin has been made for it.
-- Starting utilization 54.9% by the plan's count against 53% +/- 1 (top-route-15), on the outline fixed at RTL
-  freeze; the floorplan check in CI reports it as listed while the pending row gives that figure.
+  registers, the fault that K6 mends.
+- The channels beside the metadata macros are near their routing capacity: the K6 netlist's global route needs
+  49 congestion iterations (1 h 34 min) on the floorplan where top-route-15's needed 15, and no margin has been
+  made for it.
+- Starting utilization 54.9% by the plan's count against 53% +/- 1, on the outline fixed at RTL freeze; the
+  floorplan check in CI reports it as listed while the pending row gives that figure.
 - SRAM power is counted twice in the IR analysis: the kit's fakeram Liberty charges every macro 2.42 mW on its
   clock pin whether accessed or not, and `power.macro_mw` adds 3 mW times the access rate on top, as the
-  specification's power section states. The drop met its shares even so on release-1.
+  specification's power section states.
 - Global route's timing repair keeps `-max_iterations 170`, since without it OpenROAD crashed in pin access
-  (signoff-clean-3); the cause of that crash was not found. A top detailed route takes about two hours and
-  38 GB, and an ECO round of the top about as long, so a top build takes five to nine hours on this machine
-  and only one runs at a time.
+  (signoff-clean-3); the cause of that crash was not found. A top build takes five to nine hours on this
+  machine, and only one runs at a time.
 - Mutant 14 of the sign-off draw (`scan_mode` stuck at 0 in the result clamp's enable) survives. It acts only
   while `scan_mode` is 1 and the sequencer is outside ON and DRAIN, where every clamped lane output is 0 or
   unread under legal input, so no bench case at the ports can catch it.
