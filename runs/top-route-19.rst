@@ -88,9 +88,40 @@ far load sees 261.4 ps of slew and 86.3 ps of wire) into the write data of line 
 was at -23.2 ps at the same point and closed in two ECO rounds. The paths across the partition's edge meet
 with 219.6 ps (into ``u_mac``) and 149.8 ps (out of it) of setup.
 
+ECO round 1
+-----------
+
+In its session the first round repaired every mode and corner, on the extracted wires of each corner::
+
+    ECO after repair func_slow: setup 10.46 ps, hold 31.04 ps, 0 slew and 0 capacitance violations
+    ECO after repair func_fast: setup 249.32 ps, hold 10.12 ps, 0 slew and 0 capacitance violations
+    ECO after repair scan_shift_fast: setup 5392.86 ps, hold 10.00 ps, 0 slew and 0 capacitance violations
+    ECO: 134 cells added, resized or moved, 260 nets touched, 131 wires removed, 271 nets to route
+    ECO: 107 nets in faults of the detailed route unrouted
+    ECO: 319 nets with a wire on a gcell edge inside a pin unrouted
+
+Before the repair, scan_shift missed hold by 6.22 ps at FF. The round's incremental global route needed
+congestion iterations again (45 when this record was written), and its detailed route had not run.
+
+Gate-level simulation of the routed netlist
+-------------------------------------------
+
+The project's gate-level checks were run on the routed top before the ECO (``write_verilog`` of
+``5_2_route.odb`` without tap, fill and decap cells) with the partition's final netlist, through the make
+targets with ``GATESIM_TOP_NETLIST`` pointed at it. All six pass::
+
+    PASS check-reset-x with the kit's macro semantics, 12 control output bits known in 900 cycles after 4 reset sequences (both_resets_8, rst_n_alone_8, rst_cfg_n_alone_8, overlapping_resets), from every flop, latch and SRAM output unknown; 625 payload bits known while valid in sc_rsp:12 mc_req:12 cfg_b:8 cfg_r:8 cycles; simulation 30 s
+    PASS check-power-cycle with the kit's macro semantics, no X in 12574 always-on flop and SRAM output bits (SRAM bits in the cycle after a read), 71 clamps and 12 control output bits (scan_out free while scan_en is 0) from cycle 17 to 825, nor in 625 payload bits while valid in sc_rsp:13 mc_req:9 cfg_b:18 cfg_r:34 cycles; lanes off twice and on twice; MAC write and read OKAY before, refused while off, MAC read OKAY after the power cycle; 5 memory reads, 2 writes; simulation 42 s
+    PASS check-scan-shift with the kit's macro semantics, chains 0:2474 1:2474 2:2474 3:2474 4:1395i 5:1395i 6:1395i 7:1395i shifted 2874 cycles at 10 ns; sequencer flops on chains 27 (chain 0: 23, chain 1: 3, chain 2: 1); pwr_mac_req and 71 clamp enables held open; simulation 222 s
+
+and the same three with holding models. With the kit's semantics, the reset and power-cycle checks failed on
+top-route-15's final netlist on ``mc_req_data`` (first at cycle 345 of both_resets_8, and 20 unknown bits in
+lanes_off_after_reset); the netlist of the K6 RTL has no unknown there. The scan shift ran on the chain order
+of the clock tree stage (``scan_chains_cts.txt``).
+
 Not run
 -------
 
-When this record was written the ECO stage was in its first round. The ECO's result, the GDS, sign-off in
-the three modes, the IR budget, the clamp, reset, power-cycle and scan-shift simulations and the hand-off
-read-back have not been run on this layout, and its clock figures above are not sign-off's.
+The ECO's routes, the GDS, sign-off in the three modes, the IR budget, the clamp check, the gate-level checks
+on the final netlist and the hand-off read-back have not been run on this layout, and its clock figures above
+are not sign-off's.

@@ -32,7 +32,7 @@ register's or macro's name takes the unit of the nearest one.
 | insertion delay and skew | `clk` 350 ps, `cfg_clk` 420 ps, skew 80 ps | over both levels at SS, final: `clk` 235.4 to 339.6 ps (mean 266.7), skew 104.2 ps (open: 24.2 ps over); `cfg_clk` 235.4 to 282.2 ps, skew 46.8 ps; worst clock slew 145.3 ps. Routed RTL in the tree, before its ECO: `clk` 257.6 to 305.7 ps, skew 48.1 ps; `cfg_clk` 247.2 to 292.1 ps, skew 45.0 ps | top-route-15 `check-clock-tree`, a2e5d94; top-route-19 `check-clock-tree` before ECO, acee1d8 |
 | static IR drop | at most 3% on VDD and VDD_MAC at 1.25 times peak power | the top's VDD 1.542%, VSS 1.416%, VDD_MAC 0.956% against its 1.6% share, `kabru_mac` VDD_MAC 0.153% and VSS 0.145% against its 0.8%; both levels added at 1.25 times: VDD 1.93%, VDD_MAC 1.39%, VSS 1.95% against 3% (`make check-ir-budget`), with each SRAM's power set from its access rate | release-1, d8c9bf6 |
 | clamps | every lane output clamped in the final netlist | 71 of 71 clamped in the final top netlist, checked against the UPF, the nearest clamp 4.05 um outside the partition | top-route-15, a2e5d94 |
-| power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | open: with SRAM models of the kit's semantics, 20 unknown bits in the memory link's request data registers; with holding models no unknown in 12,574 always-on flop and SRAM output bits, 71 clamps and 12 control outputs | top-route-15, a2e5d94 |
+| power cycle | four-state gate-level power-off and power-on with no unknown in always-on logic | final netlist of the RTL before K6: open, with SRAM models of the kit's semantics 20 unknown bits in the memory link's request data registers. Routed netlist of the RTL in the tree, before its ECO: no unknown in 12,574 always-on flop and SRAM output bits, 71 clamps and 12 control outputs, with both SRAM model sets | top-route-15, a2e5d94; top-route-19 before ECO, acee1d8 |
 | scan | chains within a domain, none ending on a synchronizer | 4 VDD chains of 2,474 flops, 4 VDD_MAC chains of 1,395, shifted end to end in simulation of both final netlists with both SRAM model sets | top-route-15, a2e5d94 |
 | coverage | 90% of lines and branches | `kabru_mte` 99.65% and 99.44% (two exclusions with reasons), `kabru_mac` 100% | ci-33, 5788e0c |
 | mutants | 26 of 30 and 14 of 20 caught | top 29 of 30 and 20 of 20 in control logic (survivor 14 cannot be seen at the ports, see Status), `kabru_mac` 30 and 17 | ci-33, 5788e0c |
@@ -52,7 +52,9 @@ semantics and with holding models (ci-33, commit 5788e0c).
   RTL is the tree's without the mend K6. The table's top figures are of it or of release-1, as each row says.
   The layout of the RTL in the tree, top-route-19 (commit acee1d8), is routed and not complete: before its ECO it
   misses setup by 90.3 ps at SS and meets hold by 5.8 ps at FF, with 164 detailed route faults, and its `clk`
-  tree meets the skew target (48.1 ps). Its ECO, GDS and sign-off have not run (`runs/top-route-19.rst`).
+  tree meets the skew target (48.1 ps). The gate-level reset, power-cycle and scan-shift checks pass on its
+  routed netlist with both SRAM model sets. Its ECO was in its first round at this commit, and its GDS and
+  sign-off have not run (`runs/top-route-19.rst`).
 
 Closed: the specification, interface, integration notes (with release-1's layout figures) and design review;
 the Murphi models (`make model`); the RTL of both levels; the bench with 12 runs on SRAM models of the kit's
@@ -68,7 +70,7 @@ Open, each with its figure and cause in `signoff/pending` where sign-off or a pr
   layout figures, which are release-1's.
 - On top-route-15: `clk` skew 104.2 ps against 80 ps and port skew 79.3 ps against 55.6 ps; the four-state
   reset and power-cycle checks fail with SRAM models of the kit's semantics on the memory link's request data
-  registers, the fault that K6 mends.
+  registers, the fault that K6 mends (top-route-19's routed netlist passes both).
 - The channels beside the metadata macros are near their routing capacity: the K6 netlist's global route needs
   49 congestion iterations (1 h 34 min) on the floorplan where top-route-15's needed 15, and no margin has been
   made for it.
