@@ -100,8 +100,20 @@ In its session the first round repaired every mode and corner, on the extracted 
     ECO: 107 nets in faults of the detailed route unrouted
     ECO: 319 nets with a wire on a gcell edge inside a pin unrouted
 
-Before the repair, scan_shift missed hold by 6.22 ps at FF. The round's incremental global route needed
-congestion iterations again (45 when this record was written), and its detailed route had not run.
+Before the repair, scan_shift missed hold by 6.22 ps at FF. The round's global route of the 686 unrouted nets
+then ran its 60 congestion iterations around the routed wires and stopped the stage::
+
+    M2              424373         15864            3.74%             1 /  0 / 26
+    M4              565396         10920            1.93%             2 /  0 / 39
+    M6              550097          8496            1.54%             2 /  0 / 64
+    Total          3510377         85858            2.45%             8 /  3 / 144
+    [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+    Error: eco.tcl, 296 GRT-0116
+
+No round's detailed route ran, so the layout has no ECO. The overflow is one or two tracks on each edge, so the
+next step is to let the ECO's global route end with overflow (``-allow_congestion``) and leave the last tracks
+to the detailed route, which reports what it cannot mend, after finding from the congestion map where the
+edges lie. The stage's inputs are unchanged up to the ECO, so only the ECO stage then runs again.
 
 Gate-level simulation of the routed netlist
 -------------------------------------------

@@ -53,8 +53,9 @@ semantics and with holding models (ci-33, commit 5788e0c).
   The layout of the RTL in the tree, top-route-19 (commit acee1d8), is routed and not complete: before its ECO it
   misses setup by 90.3 ps at SS and meets hold by 5.8 ps at FF, with 164 detailed route faults, and its `clk`
   tree meets the skew target (48.1 ps). The gate-level reset, power-cycle and scan-shift checks pass on its
-  routed netlist with both SRAM model sets. Its ECO was in its first round at this commit, and its GDS and
-  sign-off have not run (`runs/top-route-19.rst`).
+  routed netlist with both SRAM model sets. Its ECO repaired timing (+10.46 ps setup, +10.00 ps hold in its
+  session), but the global route of the ECO's nets ended with 144 overflowed edges and stopped the stage, so
+  its GDS and sign-off have not run (`runs/top-route-19.rst`).
 
 Closed: the specification, interface, integration notes (with release-1's layout figures) and design review;
 the Murphi models (`make model`); the RTL of both levels; the bench with 12 runs on SRAM models of the kit's
@@ -65,15 +66,15 @@ every layout, and no ECO script or metal-change patch of an earlier layout is ke
 
 Open, each with its figure and cause in `signoff/pending` where sign-off or a project check measures it:
 
-- The layout of the tree's RTL (ECO, GDS), its sign-off with `--record`, the IR budget over both levels, the
+- The layout of the tree's RTL (the ECO's route, GDS), its sign-off with `--record`, the IR budget over both levels, the
   clamp, reset, power-cycle and scan-shift simulations, the hand-off read-back, and the integration notes'
   layout figures, which are release-1's.
 - On top-route-15: `clk` skew 104.2 ps against 80 ps and port skew 79.3 ps against 55.6 ps; the four-state
   reset and power-cycle checks fail with SRAM models of the kit's semantics on the memory link's request data
   registers, the fault that K6 mends (top-route-19's routed netlist passes both).
 - The channels beside the metadata macros are near their routing capacity: the K6 netlist's global route needs
-  49 congestion iterations (1 h 34 min) on the floorplan where top-route-15's needed 15, and no margin has been
-  made for it.
+  49 congestion iterations (1 h 34 min) on the floorplan where top-route-15's needed 15, and the ECO's route
+  of 686 nets overflowed 144 edges around the routed wires (top-route-19). No margin has been made for it.
 - Starting utilization 54.9% by the plan's count against 53% +/- 1, on the outline fixed at RTL freeze; the
   floorplan check in CI reports it as listed while the pending row gives that figure.
 - SRAM power is counted twice in the IR analysis: the kit's fakeram Liberty charges every macro 2.42 mW on its
