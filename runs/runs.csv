@@ -147,3 +147,4 @@ top-route-19,kabru_mac,6_final,119.02,,9.94,,,,,acee1d8,partition rebuilt from a
 top-route-19,kabru_mte,5_1_grt,0.03,,10.00,0,,,72664,acee1d8,rebuilt from synthesis on a new machine: placement +11.40; CTS 1844 hold buffers -0.67/+4.36; global route no overflow after 49 iterations and repair equal to top-route-18 (1 h 34 min)
 top-route-19,kabru_mte,5_2_route,-90.28,,5.83,,164,,,acee1d8,extracted wires before ECO: -90.28 at SS (line buffer write data from mc_link entry through a 77-load buffer) and +5.83 hold at FF; 164 faults at the iteration cap of 14; 1 h 48 min at 39.0 GB; check-clock-tree on it: clk 257.6 to 305.7 ps skew 48.1 ps; cfg_clk skew 45.0 ps
 top-route-19,kabru_mte,5_4_eco,10.46,,10.00,,,,,acee1d8,ECO round 1 in its session: +10.46 setup at SS and +10.00 hold (scan_shift FF) after repair; 134 cells and 271 nets to route; then its global route of 686 nets stopped the stage with GRT-0116 (144 overflowed edges after 60 iterations), so no ECO route ran; gate-level reset-x power-cycle and scan-shift pass on the routed netlist before ECO with both SRAM model sets
+ci-35,kabru_mte,3_3_place_gp,,,,,,,,cf9bbcd,.ci/run from a fresh clone with an empty HOME in 16 min beside top-route-19's ECO stage: every step passed

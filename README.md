@@ -61,7 +61,7 @@ Closed: the specification, interface, integration notes (with release-1's layout
 the Murphi models (`make model`); the RTL of both levels; the bench with 12 runs on SRAM models of the kit's
 semantics, every run again with holding models, coverage and mutants on both levels, and the verdict-bound check
 with its selftests; `kabru_mac` to GDS and signed off, with its hand-off views; the UPF of both levels; `make ci`
-(last run ci-34, commit 37fc505). The ECO is one scripted stage of the flow (`flow/common/eco*.tcl`), run on
+(last run ci-35, commit cf9bbcd). The ECO is one scripted stage of the flow (`flow/common/eco*.tcl`), run on
 every layout, and no ECO script or metal-change patch of an earlier layout is kept.
 
 Open, each with its figure and cause in `signoff/pending` where sign-off or a project check measures it:
