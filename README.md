@@ -47,12 +47,12 @@ design review. The bench, coverage, mutants and the verdict-bound check pass on 
 semantics and with holding models (ci-33, commit 5788e0c).
 
 - `kabru_mac` is **signed off**: SIGNOFF PASS, 27 checks, +119.0 ps setup and +9.9 ps hold (mac-signoff-4). A
-  rebuild from an empty build folder gave the same figures (top-route-19).
+  rebuild from an empty build folder ended its flow at the same slack (top-route-19).
 - `kabru_mte` is **not signed off**. The last complete layout of the top is top-route-15 (commit a2e5d94), whose
   RTL is the tree's without the mend K6. The table's top figures are of it or of release-1, as each row says.
   The layout of the RTL in the tree, top-route-19 (commit acee1d8), is routed and not complete: before its ECO it
-  misses setup by 90.3 ps at SS and meets hold by 5.8 ps at FF, with 164 detailed route faults, and its `clk`
-  tree meets the skew target (48.1 ps). The gate-level reset, power-cycle and scan-shift checks pass on its
+  misses setup by 90.3 ps at SS and meets hold by 5.8 ps at FF, with 164 detailed route faults, and the project's
+  clock-tree check on the flow's extraction gives 48.1 ps of `clk` skew, within the target. The gate-level reset, power-cycle and scan-shift checks pass on its
   routed netlist with both SRAM model sets. Its ECO repaired timing (+10.46 ps setup, +10.00 ps hold in its
   session), but the global route of the ECO's nets ended with 144 overflowed edges and stopped the stage, so
   its GDS and sign-off have not run (`runs/top-route-19.rst`).
